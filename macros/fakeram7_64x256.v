@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_64x256.v  Plain behavioural model of the line data SRAM
+// ============================================================================
+
+// The kit ships only an empty stub for this macro. A read during a write
+// returns the old row, and the read port holds its last value while ce_in is
+// low.
+module fakeram7_64x256 (
+    output reg [255:0] rd_out,
+    input      [5:0]   addr_in,
+    input              we_in,
+    input      [255:0] wd_in,
+    input              clk,
+    input              ce_in
+);
+
+    reg [255:0] mem [0:63];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= mem[addr_in];
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+        end
+    end
+
+endmodule

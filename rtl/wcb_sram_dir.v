@@ -1,0 +1,23 @@
+// ============================================================================
+// wcb_sram_dir.v  Directory SRAM wrapper, 256 x 128
+// ============================================================================
+
+module wcb_sram_dir (
+    input  wire         clk,
+    input  wire         ce,
+    input  wire         we,
+    input  wire [7:0]   addr,
+    input  wire [127:0] wdata,
+    output wire [127:0] rdata
+);
+
+    fakeram_256x128 u_ram (
+        .rd_out  (rdata),
+        .addr_in (addr),
+        .we_in   (we),
+        .wd_in   (wdata),
+        .clk     (clk),
+        .ce_in   (ce)
+    );
+
+endmodule
