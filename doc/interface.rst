@@ -246,7 +246,9 @@ keep the later data.
 Each slice has 16 put entries, held from the put request until the put's
 completion. With full puts this sustains one beat per cycle for the block
 while every completion returns within 480 cycles of the put's first beat at
-``fput_*``. Longer latency lowers the put rate and loses no data.
+``fput_*``. With one-line puts, as random lines give, the same holds while
+completions return within about 96 cycles. Longer latency lowers the put rate
+and loses no data.
 
 4.4 Ordering
 ------------
@@ -298,19 +300,20 @@ is the cycle of the handshake.
 The block relies on the following rules, which the link controller and the
 fabric port must keep.
 
-==========================================  ============================================
-Rule                                        Effect when broken
-==========================================  ============================================
-At most 8 requests (``REQ_OWN``, ``SNOOP``)  Counted in ``REQ_LIMIT_ERRORS``. A slice
-outstanding at the block, counted from the   whose 8 parking entries fill stalls its
-ingress handshake until the ``hrsp``         input, and can deadlock
+==============================================  ============================================
+Rule                                            Effect when broken
+==============================================  ============================================
+At most 8 requests (``REQ_OWN``, ``SNOOP``)     Counted in ``REQ_LIMIT_ERRORS``. A slice
+outstanding at the block, counted from the      whose 8 parking entries fill stalls its
+ingress handshake until the ``hrsp``            input, and can deadlock
 handshake of their ``GRANT`` or ``CMP``
-Each put gets exactly one completion         A missing one holds its entry for ever
-Completion within 480 cycles of the put's    Put rate falls below one beat per cycle
+Each put gets exactly one completion            A missing one holds its entry for ever
+Completion within 480 cycles of the put's       Put rate falls below one beat per cycle
 first beat, for full rate
-``core_rst_n`` also resets the link          Credits and transfers of both sides start
-controller and the fabric port               afresh together
-==========================================  ============================================
+``core_rst_n`` also resets the link             Credits and transfers of both sides start
+controller and the fabric port                  afresh together
+Fabric credits outstanding at most 255          Credits beyond 255 are lost
+==============================================  ============================================
 
 6. Resets
 =========
@@ -358,7 +361,7 @@ Address     Name                  Access  Reset        Contents
                                                        [15:8] ``AGE_LIMIT`` in cycles
 0x0008      ``STATUS``            RO      0x00000000   [0] ``READY``, [11:4] fabric
                                                        credits held, [19:16] requests
-                                                       outstanding
+                                                       outstanding (saturates at 15)
 0x000C      ``REQ_LIMIT_ERRORS``  RO      0            Requests accepted while 8 were
                                                        outstanding
 0x0010      ``COUNTER_CLEAR``     WO      n/a          Writing bit 0 as 1 clears every

@@ -1,0 +1,806 @@
+.. ============================================================================
+.. specification.rst  Block specification, floorplan and clocking
+.. ============================================================================
+
+===========================
+Denebola-WCB Specification
+===========================
+
+1. Design
+=========
+
+Denebola-WCB (``wcb_top``) is the remote-store write-combining and ownership
+unit of the scale-up NIC, and there is one in each NIC. The NIC is home agent
+for a window of remote memory that the host caches over the coherent host
+link. The block grants the host ownership of 64-byte lines, collects dirty
+evictions and snoop data, combines them into puts of up to 256 bytes toward
+the fabric, and settles races per line.
+
+The block is built in ASAP7 at 1.0 GHz as a top level that holds eight
+placements of one hardened partition (``wcb_slice``). A slice owns the lines
+whose line-address bits [4:2] equal its index, so the four lines of an aligned
+256-byte block always land in one slice. The line address is 40 bits. About
+225,000 instances and 40 SRAMs are placed in all (estimate, replaced at the
+first synthesis).
+
+At 1.0 GHz one 64-byte line per cycle matches the host link's 64 GB/s per
+direction. The block takes one line per cycle from the host link and sends
+one put beat per cycle to the fabric when addresses are interleaved over the
+slices (consecutive 256-byte blocks on consecutive slices, or random lines).
+Section 11.4 gives the fabric completion latency that each case needs. A
+slice takes lines at up to one per cycle in bursts but makes only 0.5
+ownership changes per cycle, because each change is a read and a write of its
+single-ported directory SRAM. Its directory work therefore waits in a
+16-entry queue while the line data goes on to the combining buffer at once.
+
+Ports, message formats, registers and the slice port contract are defined in
+the Denebola-WCB Interface Definition. This specification describes how the
+block meets them.
+
+2. Levels, clocks, modes and resets
+===================================
+
+2.1 Names
+---------
+
+The names below are used by the RTL, the constraints and the sign-off limits,
+and are fixed.
+
+=====================  ====================  ==============================================
+Item                   Name                  Value
+=====================  ====================  ==============================================
+Top level              ``wcb_top``           about 17,000 own instances (estimate),
+                                             slices ``u_slice0`` to ``u_slice7``
+Partition              ``wcb_slice``         about 26,000 instances (estimate), 5 SRAMs
+Core clock             ``core_clk``          1.0 ns, enters at the southwest corner
+Register clock         ``reg_clk``           10 ns, asynchronous to ``core_clk``
+Modes                  ``func``, ``shift``   ``shift`` runs both clocks at 10 ns with
+                                             ``scan_en`` at 1
+Resets                 ``core_rst_n``,       active low, asynchronous inputs,
+                       ``reg_rst_n``         synchronized in the top
+Slice reset            ``rst_n``             synchronous to ``core_clk``, from the top's
+                                             reset pipeline
+Sizing parameter       ``COMBINE_GROUPS``    combining groups per slice, 32 planned,
+                                             24 to 32 accepted
+=====================  ====================  ==============================================
+
+2.2 Clocks and modes
+--------------------
+
+``core_clk`` clocks both levels and all interfaces except the register port.
+``reg_clk`` clocks only the register port's side of the register crossing
+(``wcb_reg_port``). The two clocks are asynchronous, and the only path between
+them is the four-phase crossing of section 6.5.
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode both clocks run at 10 ns
+with ``scan_en`` at 1.
+
+2.3 Resets
+----------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+to its own clock in ``wcb_reset``. The synchronized core reset reaches the
+slices as ``rst_n`` through a reset pipeline with one stage per column in the
+spine, so it is synchronous at the slice pins. Flip-flops have a synchronous
+reset or none, because the kit's scan flip-flops have no asynchronous reset. A
+flop behind a clock gate that must reset has the reset in its gate's enable.
+
+No port accepts a transfer while the logic behind it is in reset. While the
+core domain is in reset, ``ing_ready``, ``hrsp_valid`` and ``fput_valid`` are
+low, and fabric credits and completions that arrive are discarded. While the
+register domain is in reset, ``reg_ack`` is low.
+
+``core_rst_n`` is the NIC core reset, which also resets the link controller
+and the fabric port. Both neighbours therefore drop their outstanding
+transfers and restart the credit exchange with the block.
+
+A reset of the core domain alone clears the core logic of both levels and
+leaves the register port idle. Combining groups, put, snoop and parking
+entries, queues, credits, counters and registers are cleared. The directory
+SRAM keeps its rows through a reset, so after the reset each slice writes its
+256 directory rows invalid (about 260 cycles) and only then returns its input
+credits. ``ing_ready`` stays low until all eight slices have finished. A
+register access made during a core reset is held without ``reg_ack`` until
+the core domain leaves reset. The core side's acknowledge and read-data hold
+registers follow the request and are not cleared by the core reset, so an
+access acknowledged before the reset completes with its data.
+
+A reset of the register domain alone leaves traffic running. The crossing is a
+four-phase level handshake and its synchronizers have no reset, so a reset of
+either side alone returns both sides to idle without a phantom access.
+
+The behaviour seen at the ports is given in the Denebola-WCB Interface
+Definition, section 6.
+
+3. Units
+========
+
+3.1 Top-level units
+-------------------
+
+The top-level units sit in the spine between the two rows of slices.
+
+==================  ==========================================================  ===============================
+Unit                Function                                                    Main storage
+==================  ==========================================================  ===============================
+``wcb_ingress``     port register and skid buffer, steering by address bits     3 x 577 flops
+                    [4:2] at the west end, 4 credits per slice
+``wcb_egress``      fabric credit count, round-robin over slices with whole     5 x 578 flops
+                    puts, equal-latency grants, column merge stages,
+                    completion routing
+``wcb_rsp_merge``   2:1 merge register per column in the spine, per-column      4 x 97 + 4 x 4 x 97 flops
+                    FIFOs (4 deep, credit based, bypassed when empty) at the
+                    west end, round-robin, output skid buffer
+``wcb_regs``        control, status and per-slice event counters in the core    about 1,600 flops
+                    domain
+``wcb_reg_port``    ``reg_clk`` handshake and the four-phase crossing           about 120 flops
+``wcb_reset``       reset synchronizers and the core reset pipeline to the      a few flops
+                    slices
+==================  ==========================================================  ===============================
+
+3.2 Slice units
+---------------
+
+Each slice contains the units below. The directory and the race table are the
+hardest units, and the protocol models of section 4.3 check their rules.
+
+==================  ==========================================================  ===============================
+Unit                Function                                                    Main storage
+==================  ==========================================================  ===============================
+``wcb_slice_in``    input register, 4-entry input queue, decode, credit         5 x 577 flops
+                    return
+``wcb_dir``         ownership directory, 16-entry work queue, one-cycle         one 256x128 SRAM, about 900
+                    lookup, tree pseudo-LRU, victim choice, read-modify-write   flops
+                    with same-set bypass, clear after reset
+``wcb_combine``     group table, match and allocate back to back, ageing and    32 x 52 + 4 x 520 flops,
+                    drain choice, two data banks with two pending writes per    four 64x256 SRAMs
+                    bank
+``wcb_race``        16 put entries, 8 snoop entries, 8 parking entries          about 2,000 flops
+``wcb_put``         splits groups into contiguous runs, put header, request     about 1,200 flops
+                    and grant, SRAM reads, output stage
+``wcb_slice_rsp``   response assembly and credit-based output                   about 500 flops
+==================  ==========================================================  ===============================
+
+3.3 Slice boundary
+------------------
+
+The slice ports and their timing are given in the Denebola-WCB Interface
+Definition, section 8. Each slice port is registered inside the slice next to
+its pin, so each path across the boundary is one flop-to-flop hop, split
+between the two levels by the slice constraints. ``slice_id`` is static and
+tied at the top.
+
+4. Transaction handling
+=======================
+
+4.1 Normal operation
+--------------------
+
+An ``EVICT`` or a ``SNP_RSP`` with data carries a line into the slice. The
+line data goes on to the combining buffer at once, and the message's
+directory work enters the directory queue. A line joins the open group of its
+aligned block, or opens a new group. A group drains as one put for each
+contiguous run of its lines, and the put entry that carries it is held until
+its fabric completion returns. The ``CMP`` of an ``EVICT`` follows that
+completion.
+
+A ``REQ_OWN`` or a ``SNOOP`` is a request. Its lookup reads the directory set
+and, in the same cycles, matches the group table and the race table's
+entries. The slice therefore knows at once whether the line is owned, whether
+its data is in the block and whether a transaction is open for it. The
+outcome of each message is given in the Denebola-WCB Interface Definition,
+section 4.2.
+
+4.2 Protocol rules
+------------------
+
+The rules below keep ownership and data correct when messages for one line
+meet. The race table (``wcb_race``) holds the state that they need.
+
+1. Each line has at most one open transaction in its slice. A request for a
+   line with an open transaction waits in a parking entry and is replayed in
+   arrival order when the transaction ends.
+2. A ``GRANT`` or a recall's ``CMP`` for a line whose data is in the block is
+   held until the completion of the put that carries the data. Data is in the
+   block while it sits in a combining group or in a put in flight, and from
+   the handshake of a crossing ``EVICT`` or of a ``SNP_RSP`` with data. The
+   group that holds the line drains at once.
+3. An ``EVICT`` that crosses a ``SNOOP`` sent to the host for the same line
+   supplies the line's data. The later ``SNP_RSP`` without data then closes
+   the snoop.
+4. A directory victim leaves the directory at once. Its recall is tracked in
+   a snoop entry, and the new line takes its way.
+5. A slice does not stall its input waiting for a later ingress message.
+   Snoop entries (freed by a ``SNP_RSP``) and put entries (freed by a fabric
+   completion) are separate pools. ``EVICT`` and ``SNP_RSP`` wait only for
+   combining groups, put entries, directory queue slots and bank write slots,
+   which free without further ingress. A request that waits on a ``SNP_RSP``
+   or on a free snoop entry is parked.
+
+Rule 5 holds only while the link controller keeps at most 8 requests
+outstanding at the block, counted until their ``GRANT`` or ``CMP``. This is
+the integration rule of the Denebola-WCB Interface Definition, section 5. The
+testbench's driver checks it, and the block counts a request accepted beyond
+it as a protocol error. Section 11.4 shows why 8 parking entries then suffice.
+
+4.3 Model checking
+------------------
+
+The rules of section 4.2 are model-checked in Murphi at the smallest size at
+which requests collide. One model covers the messages, and a message that a
+state does not expect is an error in it. The other follows the slice pipeline cycle by cycle with all its
+tables, and with only the stalls and bypasses that this specification states.
+Both check ownership, data, order and deadlock, and ``make model`` runs them
+outside CI. Each counterexample becomes a bench test.
+
+No model result is recorded in this revision. The decisions that the models
+force, and what each model leaves out, are added to this section when they
+have run.
+
+5. Memories
+===========
+
+Each slice holds five single-ported SRAMs, listed below. Each SRAM is
+instantiated through a wrapper, as are clock gates (``wcb_clock_gate``, on the
+kit's ICG with its test enable on ``scan_en``) and synchronizers
+(``wcb_sync``).
+
+============  ===================  ============  =========  ==================  ==========================================
+Memory        Macro                Size (um)     Per slice  Wrapper             Use
+============  ===================  ============  =========  ==================  ==========================================
+Directory     ``fakeram_256x128``  16.72 x 84.0  1          ``wcb_sram_dir``    256 sets, each row four ways of 29-bit
+                                                                                tag and 2-bit state plus 3 LRU bits
+Line data     ``fakeram7_64x256``  33.25 x 46.8  4          ``wcb_sram_data``   two banks, each of two macros holding the
+                                                                                low and high 32 bytes of a line
+============  ===================  ============  =========  ==================  ==========================================
+
+The directory's set index and tag are given in the Denebola-WCB Interface
+Definition, section 4.1. The index takes address bits [1:0] as its low bits,
+so the four lines of a block fall in four sets. A directory row uses 127 of
+its 128 bits.
+
+The data bank is line-address bit 0, and the data row is {group, line-address
+bit 1}, so 32 groups fill the 64 rows. Consecutive lines of a block alternate
+banks. A put read takes priority over an ingress write, because the egress
+fixes when each beat leaves. A write that loses waits in one of its bank's two
+pending registers. A slice fed only lines of one bank while it drains that
+bank can stall its input (Denebola-WCB Interface Definition, section 4.5).
+
+The kit ships no model for ``fakeram7_64x256``, and its model of
+``fakeram_256x128`` ORs each write into the old row. The project's
+simulations therefore use plain models of both. The kit's timing views of
+both macros are typical only (0.7 V, 25 C), with a 218 ps read. Timing at SS
+derates them by 10%, and any figure that rests on them is an estimate.
+
+6. Pipelines
+============
+
+6.1 Ingress
+-----------
+
+A message accepted at the host ingress port passes the port register at the
+west edge and the steering stage at the west end of the spine. The steering
+stage sends it to its slice against one of that slice's 4 credits. The slice
+registers it next to its pin, queues it in its 4-entry input queue and decodes
+it. Line data goes on to combining at once, and directory work enters the
+16-entry directory queue. The slice returns a credit with ``in_credit`` for
+each queue entry that it frees. Both queues are bypassed when empty.
+
+6.2 Directory lookup
+--------------------
+
+The directory lookup is fixed at one cycle. It holds the SRAM read, the read
+data's wire to the compare logic, a 4-way tag compare and the hit and state
+select. A lookup of a set whose write is still pending takes the new row from
+the same-set bypass, not from the SRAM. The path budget at SS is estimated in
+the table below.
+
+=================================================  ==========
+Item                                               Time (ps)
+=================================================  ==========
+Clock period                                       1,000
+Setup uncertainty                                  -30
+SRAM read, 218 ps with its 10% derate              -240
+Left for wire, compare, select and capture setup   about 730
+=================================================  ==========
+
+The remaining time also carries the 5% late derate of the cells and wires.
+The kit update of section 12 raises wire capacitance by 12% and takes its
+delay from this margin. The directory SRAM is therefore placed upright at the
+slice centre, with its read pins toward the compare logic.
+
+6.3 Snoop latency
+-----------------
+
+A ``SNOOP`` that is forwarded to the host, or that finds its line neither
+owned nor in the block, must give its response on ``hrsp_valid`` within 9
+cycles of its ingress handshake when nothing else is queued ahead of it.
+Cycle 0 is the cycle of the handshake. The table lists the register that
+holds the message in each later cycle.
+
+=====  ===========================================================================  =====
+Cycle  Register                                                                     Level
+=====  ===========================================================================  =====
+1      ingress port register at the west edge                                       top
+2      steering stage in the spine                                                  top
+3      slice input register                                                         slice
+4      directory SRAM has sampled the set index                                     slice
+5      hit, way and state after the 218 ps read and the 4-way compare               slice
+6      response register (race table and group table matched in cycles 4 and 5)     slice
+7      column merge register in the spine                                           top
+8      host response port register at the west edge (column FIFO bypassed),         top
+       ``hrsp_valid`` high
+=====  ===========================================================================  =====
+
+The top offers the two slices of a column response slots on alternate cycles
+(Denebola-WCB Interface Definition, section 8.2). A response that misses its
+slot waits one cycle, so the bound is met in 8 or 9 cycles. The snoop latency
+run measures both slot phases. A recall whose data is in the block completes
+when its put does (rule 2 of section 4.2) and is outside the bound.
+
+6.4 Egress
+----------
+
+Puts are scheduled at equal latency. The arbiter at the east edge grants a
+whole put to the next requesting slice in round-robin order when the fabric
+credits cover its length. The grant path to each column carries delay
+registers, so that grant plus data latency is the same for all slices. Puts
+from different slices therefore never meet at a merge stage, and the port
+sends one beat per cycle. The data path is a chain of one merge register per
+column, west to east, followed by the put port register at the east edge.
+Fabric completions are registered at the east edge and routed to the slice
+named in their tag.
+
+6.5 Responses and registers
+---------------------------
+
+A slice sends a response in a slot that the top offers with ``rsp_credit``.
+The column merge register takes the two slices of its column on alternate
+cycles. At the west end each column has a 4-deep FIFO, bypassed when empty,
+and a round-robin choice over the columns feeds the output skid buffer and
+the host response port register.
+
+The register port's ``reg_clk`` side (``wcb_reg_port``) passes each access to
+``wcb_regs`` in the core domain through the four-phase crossing, with request
+and acknowledge each synchronized by ``wcb_sync``.
+
+7. Floorplan
+============
+
+7.1 Data flow and pin edges
+---------------------------
+
+The floorplan follows the data flow. Ingress arrives on the west edge and fans
+out along a horizontal spine between two rows of four slices. Puts converge on
+the east edge, and responses return west. The top's pins are placed by
+interface as below.
+
+=============================================  ==========================================
+Interface                                      Edge
+=============================================  ==========================================
+Host ingress and host response                 west, facing the host link controller
+Fabric put and fabric completion               east, facing the fabric port
+Register port, scan, resets and ``reg_clk``    south
+``core_clk``                                   southwest corner, from the NIC clock tile
+=============================================  ==========================================
+
+7.2 Partition outline
+---------------------
+
+The partition outline is derived from its area at 54% utilization, SRAMs
+included, at about 1.4:1 with the long edge on the spine. The figures are
+estimates, and the outline is set from the first synthesis and fixed at RTL
+freeze.
+
+===========================================  ===============
+Quantity                                     Value
+===========================================  ===============
+Standard cells (26,000 instances, estimate)  about 5,500 um2
+SRAMs, 16.72 x 84.0 + 4 x 33.25 x 46.8       7,629 um2
+Area at 54% utilization                      about 24,300 um2
+Outline at 1.4:1                             184 x 132 um
+===========================================  ===============
+
+A slice has about 1,320 pins, all on its spine edge on M5 (M3 where
+needed), with its port registers in a band along that edge. Data bank 0 and
+bank 1 are placed at the west and east edges, each as two SRAMs stacked with
+their pins facing inward. The directory SRAM stands upright at the centre,
+with the group table and the race table beside it. The macros' pins are all
+on one long edge on M4, and the macros block M1 to M4 only, so M5 and M6 pass
+over them.
+
+7.3 Top outline and spine
+-------------------------
+
+The top holds four columns of slices, with 12 um channels between columns and
+12 um margins at the edges. The south row is mirrored (MX), so each slice's
+pin edge faces the spine. The spine holds the top's logic and is not a plain
+channel. Its width follows from the 2.2:1 outline, as the table shows.
+
+=========================================  ==========================
+Quantity                                   Value
+=========================================  ==========================
+Width, 4 x 184 + 3 x 12 + 2 x 12           796 um
+Height at 2.2:1                            about 362 um
+Spine, 362 - 2 x 132 - 2 x 12              74 um
+Top outline                                796 x 362 um
+=========================================  ==========================
+
+The top's cells take well under a tenth of the spine's area (estimate), so
+the spine's width is set by its wiring, which section 7.5 checks.
+
+7.4 Placement regions
+---------------------
+
+The top's logic is placed by region as follows.
+
+==========================  ======================================================================
+Region                      Content
+==========================  ======================================================================
+Spine, west end             ingress port registers and steering stage, response FIFOs and port
+                            register, register block
+Spine, each column          egress merge stage, response merge register, reset pipeline stage
+Spine, east end             put arbiter, fabric credit count, put port register, completion port
+                            register
+==========================  ======================================================================
+
+7.5 Routing layers and the spine cut
+------------------------------------
+
+Slices route on M1 to M6 and the top on M1 to M7, with M8 and M9 carrying
+power. The top crosses the slices on M7 only, so all east-west top wiring runs
+in the spine. The steering stage sits at the west end, so the ingress bus
+crosses each cut of the spine once. The worst cut lies between columns 0 and
+1, and the wires that cross it are counted below.
+
+==================================================  =============
+Wires                                               Count
+==================================================  =============
+Ingress bus                                         577
+Egress merge chain                                  578
+Merged responses of columns 1 to 3                  291
+Completions                                         33
+Grants, credits, configuration, events and scan     about 150
+Total                                               about 1,630
+==================================================  =============
+
+The cut is carried by the horizontal layers M4 and M6, whose tracks in the
+74 um spine are counted below.
+
+=====================================  =========  ==========
+Layer                                  Pitch      Tracks
+=====================================  =========  ==========
+M4                                     48 nm      1,541
+M6                                     64 nm      1,156
+Total                                             2,697
+After the router's 25% derating                   about 2,020
+=====================================  =========  ==========
+
+The cut therefore fills about 81% of the derated tracks. M2 is not counted,
+because the spine's rows use it for local wiring and its resistance is more
+than twice that of M4. If the top's first global route overflows in the
+spine, the spine is widened before anything else is changed.
+
+8. Clocking
+===========
+
+8.1 Core clock
+--------------
+
+``core_clk`` enters at the southwest corner. A trunk on M6 and M7 with a
+non-default rule runs north to the spine and east along it, about 1 mm to the
+east end. It feeds the eight slice clock pins, at the middle of each slice's
+pin edge, and the spine flops. The spine flops are balanced against the
+insertion inside the slices, so that the ``core_clk`` registers of both levels
+see about the same arrival. The insertion budget is split as below.
+
+=====================================================  ==========
+Segment                                                Budget
+=====================================================  ==========
+Top trunk, clock pin to slice clock pins               350 ps
+Slice tree, clock pin to registers and SRAMs           220 ps
+Total                                                  570 ps
+Insertion limit                                        600 ps
+=====================================================  ==========
+
+Skew is at most 100 ps over all ``core_clk`` registers of both levels, and is
+measured flat across the hierarchy. The insertion limit balances the block
+with the link controller and the fabric port, whose registers are clocked
+from the same tile. Port budgets count from the mean clock arrival at the
+port registers.
+
+8.2 Register clock and shift
+----------------------------
+
+``reg_clk`` drives a small tree over the ``wcb_reg_port`` flops. It
+has no insertion limit because no path leaves its domain except through the
+synchronizers. In ``shift`` mode both trees run at 10 ns.
+
+9. Power grid and IR drop
+=========================
+
+The partition grid uses M1 and M2 rails and M5 and M6 straps, and its M6
+straps are the block power pins. The top grid is an M8 and M9 mesh with via
+stacks down to the slices' M6 straps and to the spine's rows. The SRAMs'
+supply rails on M4 are reached from the M5 straps above them.
+
+The static IR-drop limit of 3% per rail is split between the levels, because
+their drops add. The split is given below.
+
+=============  ========  ===========================================
+Level          Share     Sources of the analysis
+=============  ========  ===========================================
+``wcb_slice``  1%        the slice's M6 power pins
+``wcb_top``    2%        the chip's bumps, not the whole top straps
+Total          3%
+=============  ========  ===========================================
+
+Each SRAM counts 5 mW in the analysis, which is 25 mW per slice and 200 mW for
+the block. The cells' power comes from the activity of the sustained workload.
+
+10. Scan and clock gating
+=========================
+
+Every flip-flop is a scan flip-flop. A slice has 4 chains. The top has 16 scan
+ports, and no chain crosses a clock domain. One port carries a chain of the
+``reg_clk`` flops alone. The other 15 carry the 32 slice chains and the top's
+``core_clk`` flops, stitched by location into chains of near equal length
+without splitting a slice chain. At the flop counts of section 11.2 a slice
+chain holds about 2,800 flops. Because 32 slice chains do not fit two to a
+port, at least one top chain holds three of them, about 8,400 flops or 84 us
+of shift at 100 MHz (estimate).
+
+Clock gates cover the group table, the input queue, the race table entries,
+the put output stage, the response FIFOs and the counters. Each gate's test
+enable is on ``scan_en``.
+
+11. Sizes and margins
+=====================
+
+11.1 Cell estimates
+-------------------
+
+The cell counts below are estimates from the unit inventory. The first
+synthesis counts them and replaces them.
+
+==================  ==============  ======  ==========  ==================
+Level               Instances       SRAMs   Placements  Ceiling in limits
+==================  ==============  ======  ==========  ==================
+``wcb_slice``       about 26,000    5       8           52,000
+``wcb_top`` alone   about 17,000    0       1           34,000
+Block               about 225,000   40
+==================  ==============  ======  ==========  ==================
+
+The ceiling is twice each level's estimate. The top's inventory (about 8,300
+flops in section 11.2, four 578-bit merge selects, FIFO selects, counters and
+the register read select) already comes to about 16,750 cells before
+repeaters and hold buffers. It points to about 20,000 instances rather than
+17,000, which ``COMBINE_GROUPS`` cannot offset, and the first synthesis count
+replaces the estimate.
+
+11.2 Flop counts
+----------------
+
+The flop counts per unit follow from the storage columns of section 3.
+
+==================  ================  ==================  ================
+Top unit            Flops             Slice unit          Flops
+==================  ================  ==================  ================
+``wcb_ingress``     1,731             ``wcb_slice_in``    2,885
+``wcb_egress``      2,890             ``wcb_dir``         about 900
+``wcb_rsp_merge``   1,940             ``wcb_combine``     3,744
+``wcb_regs``        about 1,600       ``wcb_race``        about 2,000
+``wcb_reg_port``    about 120         ``wcb_put``         about 1,200
+``wcb_reset``       a few             ``wcb_slice_rsp``   about 500
+Total               about 8,300       Total               about 11,200
+==================  ================  ==================  ================
+
+11.3 Combining groups
+---------------------
+
+``COMBINE_GROUPS`` is 32 as planned and may be set from 24 to 32. After the
+first synthesis it is set within that range to bring the slice nearest 26,000
+instances. Each group removed saves its 52 flops, its address comparator and
+its share of the allocate and age logic. The data SRAMs keep their 64 rows,
+of which 24 groups use 48.
+
+Throughput holds across the range. With interleaved addresses a slice
+receives a whole block in four cycles once in 32 cycles, and its group is
+freed when the put has read the lines out, within about one round of the
+arbiter. A slice then holds about two groups (estimate). Random lines hold
+one group each until ``AGE_LIMIT`` (32 cycles after reset) and the drain,
+about 8 groups at one line in 8 cycles per slice. ``make throughput`` runs the
+interleaved streams at 24 and at 32 groups.
+
+11.4 Credits and entries
+------------------------
+
+The counts of the slice's queues and entries are summarized below and derived
+after the table.
+
+==========================  ======  =================================================
+Item                        Count   Bound that it meets
+==========================  ======  =================================================
+Input credits per slice     4       one aligned block at one line per cycle
+Directory queue entries     16      a run of 32 lines into one slice at 0.5 changes
+                                    per cycle
+Put entries                 16      fabric completion latency with full puts
+Snoop entries               8       forwarded recalls within the 8-request rule
+Parking entries             8       the 8-request rule
+Pending writes per bank     2       a read burst of two cycles on one bank
+==========================  ======  =================================================
+
+Input credits. A block's four lines land in one slice on consecutive cycles,
+and 4 credits let them pass without a stall. A slice frees an input queue
+entry as soon as its line goes on to combining. A longer run of lines into
+one slice continues at one line per cycle only if the credit loop, from a
+credit's use at the steering stage to its return there, is at most 4 cycles.
+Otherwise such a run proceeds at 4 lines per loop. The loop is set by the RTL
+pipeline, and ``make throughput`` measures the rate with two and three
+interleaved streams 4 KB apart.
+
+Directory queue. A slice takes up to one line per cycle and makes 0.5
+ownership changes per cycle, so a run of n ownership changes into one slice
+leaves about n/2 of them queued at its end. The 16 entries absorb a run of 32,
+which is eight interleaved streams whose blocks fall in one slice. Two and
+three such streams leave 4 and 6. With addresses interleaved over the slices
+a slice sees 4 lines in 32 cycles, or 0.125 changes per cycle. A slice fed
+above 0.5 changes per cycle on average fills the queue and stalls its input.
+
+Put entries. With full puts the block sends one 4-beat put per 4 cycles, so
+each slice sends one per 32 cycles. An entry is held from the put request
+until its completion, and 16 entries therefore allow 16 x 32 = 512 cycles of
+entry life. The Denebola-WCB Interface Definition, section 4.3, gives 480
+cycles from the put's first beat at ``fput_*`` to its completion. The other 32
+cycles cover the request, the grant, the beats' path to the port and the
+completion's path back to the slice. One-line puts (``COMBINE_EN`` low, or
+lines that age out alone) leave a slice once per 8 cycles, so 16 entries allow
+128 cycles of entry life and full rate needs completions within about 96
+cycles. Longer latency lowers the put rate and loses no data.
+
+Snoop entries. A forwarded ``SNOOP`` that finds its line owned holds a snoop
+entry and stays outstanding until its ``CMP``, which follows the entry's
+close. The 8-request rule therefore bounds forwarded recalls at 8, and 8
+entries hold them at once while no victim recall is open. A victim recall's
+entry outlives its ``REQ_OWN``, whose ``GRANT`` is not held by the recall. A
+request that finds all 8 entries in use is parked, and each entry frees on a
+``SNP_RSP``, which is never parked.
+
+Parking entries. A parked request has had no ``GRANT`` or ``CMP``, so it is
+still outstanding. The 8-request rule bounds the parked requests of a slice
+at 8, and the input does not stall for want of a parking entry. A ninth
+request, which breaks the rule, can stall the input and deadlock the slice.
+
+Pending writes. Consecutive lines alternate banks, so a bank receives an
+ingress write at most once in two cycles while traffic is interleaved. Put
+reads hold one bank for at most two consecutive cycles, when a group holding
+only lines 0 and 2 drains as two one-beat puts. A write then waits up to two
+cycles, and two pending registers per bank hold it without stalling the
+input. Lines of only one bank sent to a slice that drains that bank exceed
+this, and stall the input as stated in section 5.
+
+11.5 Timing margins and threshold voltages
+------------------------------------------
+
+Placed timing at SS must be within 5% of the period before the first full
+pass of the flow. Flip-flops, latches and clock gates are LVT from the first
+synthesis. SLVT is allowed for combinational cells up to 25% of the cells of
+each level, and LVT is unrestricted.
+
+12. Kit update and ECO
+======================
+
+The kit update bans all SLVT sequential cells, and the smallest drive of each
+logic function that the kit offers in more than one drive. It also raises
+wire capacitance per unit length by 12% on M1 to M7, in both the placement RC
+and the extraction. A script applies both changes to a copy of the kit under
+the build folder, and derives the banned list from the Liberty files.
+
+The ECO runs on each closed routed database, partitions first and then the
+top. It swaps each banned cell to the next drive or to its LVT twin, retimes
+with the new RC, repairs setup and hold by sizing and buffering, and reroutes
+incrementally. SRAM placements, partition outlines and all pins stay
+unchanged. The frozen design's RTL and scripts stay as they are, so that make
+rebuilds the frozen database. Any RTL or test change is a patch in ``eco/``
+that make applies to a copy.
+
+Because flip-flops, latches and clock gates are LVT, no SLVT sequential cell
+is present before the update. The smallest drives are in use, however. The
+clock-gate wrapper instantiates ``ICGx1_ASAP7_75t_L``, which is the smallest
+of the kit's ICG drives and falls under the ban, so the ECO swaps the clock
+gates to the next drive as well.
+
+The directory lookup of section 6.2 and the long spine wires of the ingress
+and egress are the paths most exposed to the capacitance rise.
+
+Each level's ECO is signed off under a separate configuration with the same
+locked limits, a ``[frozen]`` table of the SRAM placements, the partition
+outlines and the pins, and the extracted capacitance raised by 12%.
+
+13. Targets
+===========
+
+The block's targets are listed below with the check that measures each. Timing
+targets hold at SS (0.63 V, 100 C) with 5% OCV, and hold is also checked at
+FF. Figures marked in section 11 as estimates are replaced by measured ones in
+``runs/``.
+
+==========================================  ====================================  ==========================================
+Target                                      Value                                 Measured by
+==========================================  ====================================  ==========================================
+Core clock period                           1.0 ns (``core_clk``)                 sign-off slack, both levels, SS and FF
+Register clock period                       10 ns (``reg_clk``), asynchronous     sign-off slack and crossings, top
+Scan shift                                  10 ns on both clocks                  sign-off slack in ``shift``, scan shift
+                                                                                  simulation through each chain
+On-chip variation                           5%, early and late                    sign-off sdc
+Setup uncertainty                           30 ps                                 sign-off sdc
+Hold uncertainty                            10 ps                                 sign-off sdc
+Input delay, host ingress                   400 ps                                sign-off sdc and slack, top
+Input delay, fabric completion              500 ps                                sign-off sdc and slack, top
+Input delay, register port                  4 ns                                  sign-off sdc and slack, top
+Output delay, host response                 450 ps                                sign-off sdc and slack, top
+Output delay, fabric put                    500 ps                                sign-off sdc and slack, top
+Output delay, register port                 4 ns                                  sign-off sdc and slack, top
+Partition starting utilization              54%                                   floorplan check in CI
+Plain top-level channels                    at most 12 um wide                    floorplan check in CI
+Top outline                                 about 2.2:1, two rows of four         floorplan check in CI
+Partition outline                           about 1.4:1, fixed at RTL freeze      floorplan check in CI
+Pin edges                                   host west, fabric east, register      floorplan check in CI
+                                            port south
+Clock entry                                 southwest corner                      floorplan check in CI
+Routing layers                              slices M1 to M6, top M1 to M7, M8     sign-off routing, floorplan check in CI
+                                            and M9 for power
+``core_clk`` insertion delay                at most 600 ps                        flat clock check over both levels
+``core_clk`` skew                           at most 100 ps                        flat clock check, sign-off clocks at
+                                                                                  port registers
+SLVT share                                  at most 25% of cells                  threshold-voltage count of each level's
+                                                                                  final netlist
+Static IR drop                              at most 3% per rail, 5 mW per SRAM    sign-off ir (1% slice, 2% top)
+Ingress throughput                          one line per cycle, interleaved       ``FIGURE ingress_permille``, sign-off
+                                                                                  goals
+Put throughput                              one put beat per cycle                ``FIGURE put_beats_permille``, sign-off
+                                                                                  goals
+Combining groups                            24 to 32, throughput held             ``make throughput`` at 24 and 32
+Snoop latency                               at most 9 cycles, no contention       ``FIGURE snoop_latency_cycles``,
+                                                                                  sign-off goals
+Ports during reset                          no transfer while the logic behind    core reset and register reset bench runs
+                                            is in reset
+Control outputs after reset                 none unknown                          four-state reset simulation
+Full scan and clock gating                  all flops on chains, gates on         scan check in CI, scan shift simulation
+                                            ``scan_en``
+Size                                        about 225,000 instances, 40 SRAMs     first synthesis count, sign-off size
+Banned cells after the ECO                  none at any level                     banned-cell check of each ECO netlist
+Frozen items after the ECO                  SRAM placements, partition            ECO sign-off frozen check
+                                            outlines, all pins
+==========================================  ====================================  ==========================================
+
+14. Sign-off names
+==================
+
+Each level has a locked limits file, ``signoff/wcb_slice.limits.toml`` and
+``signoff/wcb_top.limits.toml``. The top's limits hold three goals on
+testbench figures. The testbench prints them as ``FIGURE`` lines, which the
+sign-off command reads under the names of the table.
+
+====================================  ==================  ==============================  ============
+Line printed                          Bench run           Goal                            Bound
+====================================  ==================  ==============================  ============
+``FIGURE ingress_permille N``         workload            ``bench_ingress_permille``      at least 999
+``FIGURE put_beats_permille N``       workload            ``bench_put_beats_permille``    at least 999
+``FIGURE snoop_latency_cycles N``     snoop latency       ``bench_snoop_latency_cycles``  at most 9
+====================================  ==================  ==============================  ============
+
+``ingress_permille`` is the number of lines accepted per 1,000 cycles, and
+``put_beats_permille`` the number of put beats sent per 1,000 cycles, both
+rounded. ``snoop_latency_cycles`` is the largest latency measured without
+contention. The sign-off command takes a figure from the workload run when
+that run prints it, so the snoop latency figure is printed by the snoop
+latency run alone.
+
+The sustained workload first takes ownership of up to 8,192 lines, then
+evicts them one per cycle with addresses interleaved over the slices, while
+the fabric model returns completions at the latency of section 11.4. When the
+8,192 lines are consecutive, each slice gets 1,024 of them spread evenly over
+its 256 sets, so the directories fill without a victim. Both throughput
+figures are measured over the steady part of the eviction phase. The
+workload's activity also drives the power and IR-drop analysis.
