@@ -322,14 +322,14 @@ Fabric credits outstanding at most 255          Credits beyond 255 are lost
 --------------------
 
 ``core_rst_n`` is the NIC core reset. It is synchronized to ``core_clk`` in
-the block, so it needs at least three ``core_clk`` edges while low. While the
-core domain is in reset, ``ing_ready``, ``hrsp_valid`` and ``fput_valid`` are
-low, and fabric credits and completions that arrive are discarded. Every
-directory entry, combining group, put entry, snoop entry, parking entry,
-queue, credit and counter of the core domain is cleared. After the reset each
-slice writes its 256 directory rows invalid, and ``ing_ready`` stays low until
-every slice has finished (about 260 cycles). The ``READY`` bit of ``STATUS``
-rises at the same time.
+the block and must stay low for at least 8 ``core_clk`` edges. From the eighth
+edge after it falls until the core domain leaves reset, ``ing_ready``,
+``hrsp_valid`` and ``fput_valid`` are low, and fabric credits and completions
+that arrive are discarded. Every directory entry, combining group, put entry,
+snoop entry, parking entry, queue, credit and counter of the core domain is
+cleared. After the reset each slice writes its 256 directory rows invalid, and
+``ing_ready`` stays low until every slice has finished (about 260 cycles). The
+``READY`` bit of ``STATUS`` rises at the same time.
 
 A register access made while the core domain is in reset is held without
 ``reg_ack`` until the core domain leaves reset, and is then performed. An
@@ -341,6 +341,7 @@ access already acknowledged completes with its read data.
 ``reg_rst_n`` is synchronized to ``reg_clk``. A reset of the register domain
 alone leaves traffic running. ``reg_ack`` is low while the domain is in reset.
 A request in progress is dropped without a late or phantom acknowledge. A
+write that the core domain had already performed stays performed. A
 request raised in the first cycle after the reset ends is performed normally.
 
 7. Registers
