@@ -212,7 +212,8 @@ Message and state                   Outcome
 ``REQ_OWN``, line not owned         Line enters the directory. ``GRANT`` is sent, or held
                                     while the line's data is in the block
 ``REQ_OWN``, set full               Victim leaves the directory with ``SNOOP`` kind 1, then
-                                    as above. Parked while no snoop entry is free
+                                    as above. Parked while no snoop entry is free, and
+                                    while the victim has an open transaction
 ``REQ_OWN``, line owned             Protocol error counted, ``GRANT`` sent
 ``EVICT``, line owned               Line leaves the directory. Data is combined and put.
                                     ``CMP`` kind 0 follows the put's completion
@@ -268,6 +269,8 @@ Recall ``CMP`` after data of the line           Sent after the ``CMP`` of any ``
                                                 carrying that data
 ``SNOOP`` to the host and ``GRANT`` of a new    Order free between the two lines
 line into the victim's way
+Responses of one line                           Reach ``hrsp`` in the order the slice
+                                                sends them
 Responses of different lines                    Order free
 Responses of one slice for different lines      Order free
 Puts of different blocks                        Order free
@@ -313,6 +316,14 @@ first beat, for full rate
 ``core_rst_n`` also resets the link             Credits and transfers of both sides start
 controller and the fabric port                  afresh together
 Fabric credits outstanding at most 255          Credits beyond 255 are lost
+The host answers every ``SNOOP`` without        Deadlock, because its own request is parked
+waiting for its own outstanding requests        behind the snoop entry
+The host sends its ``SNP_RSP`` for a line       The request parks until the ``SNP_RSP``
+before a new ``REQ_OWN`` for that line          arrives
+At most one forwarded ``SNOOP`` per line is     Not defined
+outstanding
+A request held back for the limit holds back    Deadlock, when the held message is the
+no ``EVICT`` or ``SNP_RSP`` behind it           one that the parked requests wait for
 ==============================================  ============================================
 
 6. Resets
