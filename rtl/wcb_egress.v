@@ -65,7 +65,9 @@ module wcb_egress (
             end
 
             always @(posedge clk) begin
-                if (slice_put_req[s]) begin
+                if (~east_rst_n) begin
+                    pending_len[2*s +: 2] <= 2'd0;
+                end else if (slice_put_req[s]) begin
                     pending_len[2*s +: 2] <= slice_put_len[2*s +: 2];
                 end
             end
@@ -210,22 +212,27 @@ module wcb_egress (
     // ------------------------------------------------------------------------
 
     reg            port_valid;
-    reg [BEAT-1:0] port_beat;
+    reg            port_last;
+    reg [BEAT-2:0] port_beat;
 
+    // The last flag is qualified by the chain's valid, so it is defined from
+    // reset on while the unreset beat registers still flush.
     always @(posedge clk) begin
         if (~east_rst_n) begin
             port_valid <= 1'b0;
+            port_last <= 1'b0;
         end else begin
             port_valid <= merge_valid[3];
+            port_last <= merge_valid[3] & merge_beat[3][BEAT-1];
         end
     end
 
     always @(posedge clk) begin
-        port_beat <= merge_beat[3];
+        port_beat <= merge_beat[3][BEAT-2:0];
     end
 
     assign fput_valid = port_valid;
-    assign fput_last = port_beat[576];
+    assign fput_last = port_last;
     assign fput_hdr = port_beat[575:512];
     assign fput_data = port_beat[511:0];
 
