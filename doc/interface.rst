@@ -324,6 +324,9 @@ At most one forwarded ``SNOOP`` per line is     Not defined
 outstanding
 A request held back for the limit holds back    Deadlock, when the held message is the
 no ``EVICT`` or ``SNP_RSP`` behind it           one that the parked requests wait for
+At power-up, ``reg_rst_n`` is low for at least  The register crossing can perform one
+4 ``reg_clk`` edges before ``core_rst_n``       phantom access
+rises
 ==============================================  ============================================
 
 6. Resets

@@ -1,0 +1,151 @@
+# ==============================================================================
+# checks.mk  Reset, SLVT and scan checks of the project
+# ==============================================================================
+
+ifndef SIM
+include tools/tools.mk
+endif
+ifndef SIM_CHECK
+include tools/sim.mk
+endif
+
+FLOW_HOME     ?= /opt/orfs/flow
+CHECKS_DIR    := build/checks
+CHECK_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CHECK_MACROS  := macros/fakeram_256x128.v macros/fakeram7_64x256.v
+
+# ------------------------------------------------------------------------------
+# Cell models from Liberty
+# ------------------------------------------------------------------------------
+
+# The kit has Verilog models for the R flavour only, so the L and SL cells
+# get models written from their slow Liberty files. The clock gate has only a
+# state table there and comes from scripts/icg_model.v instead.
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+CHECK_LIBS  := $(foreach family,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT, \
+                 $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+GATE_MODELS := $(CELL_MODELS) scripts/icg_model.v $(CHECK_MACROS)
+
+$(CELL_MODELS): $(CHECK_LIBS)
+	@test $(words $(CHECK_LIBS)) -eq 10 || { echo "expected 10 Liberty files in $(CHECK_LIB_DIR), found $(words $(CHECK_LIBS))"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "== cell models from $(words $(CHECK_LIBS)) Liberty files"
+	@yosys -q -p "$(foreach lib,$(CHECK_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	@mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+RESET_X_RTL   ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+RESET_X_BENCH := scripts/check_reset_x.sv scripts/icg_model.v $(CHECK_MACROS)
+RESET_X_LINES := ^(ing_ready rose|traffic|unknown|RESET-X)
+
+# $(1) work folder, $(2) design files. Passes only on exit 0 with a PASS line.
+# The run is stopped after 10 minutes, far beyond its usual few seconds.
+define reset_x_run
+	@mkdir -p $(1)
+	@status=0; timeout 600 $(SIM_CHECK) $(1)/sim wcb_reset_x_check $(RESET_X_BENCH) $(2) > $(1)/sim.log 2>&1 || status=$$?; \
+	grep -E '$(RESET_X_LINES)' $(1)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^RESET-X PASS' $(1)/sim.log; then \
+		grep -q '^RESET-X' $(1)/sim.log || echo "RESET-X FAIL: no verdict, exit $$status, log $(1)/sim.log"; \
+		exit 1; \
+	fi
+endef
+
+check-reset-x:
+	$(call reset_x_run,$(CHECKS_DIR)/reset_x,$(RESET_X_RTL))
+
+# Gate netlists of both levels from synthesis, before scan
+RESET_X_NETLISTS := build/wcb_top/synth/synth.v build/wcb_slice/synth/synth.v
+
+check-reset-x-gates: $(CELL_MODELS)
+	@for file in $(RESET_X_NETLISTS); do \
+		test -f $$file || { echo "RESET-X FAIL: $$file is missing, synthesis has not run"; exit 1; }; \
+	done
+	$(call reset_x_run,$(CHECKS_DIR)/reset_x_gates,$(GATE_MODELS) $(RESET_X_NETLISTS))
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+SLVT_SLICE_DEF ?= $(firstword $(wildcard build/wcb_slice/pnr/final.def build/wcb_slice/pnr/7_place.def))
+SLVT_TOP_DEF   ?= $(firstword $(wildcard build/wcb_top/pnr/final.def build/wcb_top/pnr/7_place.def))
+
+check-slvt:
+	@test -n "$(SLVT_SLICE_DEF)" -a -n "$(SLVT_TOP_DEF)" || { echo "SLVT FAIL: no placed DEF of both levels"; exit 1; }
+	python3 scripts/check_slvt.py --slice $(SLVT_SLICE_DEF) --top $(SLVT_TOP_DEF) --limit 25
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+SCAN_DATABASE ?= $(firstword $(wildcard build/wcb_slice/pnr/final.odb build/wcb_slice/pnr/7_place.odb))
+SCAN_CHAINS   := build/wcb_slice/reports/scan_chains.txt
+
+# The netlist is written from the database by the router, on 4 threads.
+check-scan check-scan-case: THREADS = 4
+
+check-scan: $(CELL_MODELS)
+	@test -n "$(SCAN_DATABASE)" || { echo "SCAN FAIL: no placed database of the slice"; exit 1; }
+	python3 scripts/check_scan.py --database $(SCAN_DATABASE) --pnr-run "$(PNR_RUN)" \
+		--chains $(SCAN_CHAINS) --models $(GATE_MODELS) --sim "$(SIM_CHECK)" --work $(CHECKS_DIR)/scan
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+
+# Each case makes a broken input from the current build, and its check must
+# fail on it for the stated reason.
+check-reset-x-case:
+	@rm -rf $(CHECKS_DIR)/reset_x_case
+	@mkdir -p $(CHECKS_DIR)/reset_x_case/rtl
+	@cp $(RESET_X_RTL) $(CHECKS_DIR)/reset_x_case/rtl/
+	@sed -f tests/cases/reset_x_hrsp_valid_unreset.sed rtl/wcb_rsp_merge.v > $(CHECKS_DIR)/reset_x_case/rtl/wcb_rsp_merge.v
+	@! cmp -s rtl/wcb_rsp_merge.v $(CHECKS_DIR)/reset_x_case/rtl/wcb_rsp_merge.v || \
+		{ echo "CASE WRONG: reset_x_hrsp_valid_unreset.sed changed nothing"; exit 1; }
+	@if $(CHECK_MAKE) check-reset-x CHECKS_DIR=$(CHECKS_DIR)/reset_x_case \
+			RESET_X_RTL="$(addprefix $(CHECKS_DIR)/reset_x_case/rtl/,$(notdir $(RESET_X_RTL)))" \
+			> $(CHECKS_DIR)/reset_x_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/reset_x_case/check.log; echo "CASE WRONG: the reset check passed"; exit 1; \
+	elif grep -q '^unknown hrsp_valid ' $(CHECKS_DIR)/reset_x_case/check.log; then \
+		grep -E '^(unknown|RESET-X)' $(CHECKS_DIR)/reset_x_case/check.log; \
+		echo "CASE OK: the reset check reports hrsp_valid unknown"; \
+	else \
+		cat $(CHECKS_DIR)/reset_x_case/check.log; echo "CASE WRONG: the reset check failed for another reason"; exit 1; \
+	fi
+
+check-slvt-case:
+	@test -n "$(SLVT_SLICE_DEF)" || { echo "CASE WRONG: no placed DEF of the slice"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/slvt_case
+	@sed -f tests/cases/slvt_lvt_to_slvt.sed $(SLVT_SLICE_DEF) > $(CHECKS_DIR)/slvt_case/wcb_slice.def
+	@if $(CHECK_MAKE) check-slvt SLVT_SLICE_DEF=$(CHECKS_DIR)/slvt_case/wcb_slice.def \
+			> $(CHECKS_DIR)/slvt_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/slvt_case/check.log; echo "CASE WRONG: the SLVT check passed"; exit 1; \
+	elif grep -Eq '^wcb_slice .* FAIL$$' $(CHECKS_DIR)/slvt_case/check.log; then \
+		grep -E '^(wcb_|block|SLVT)' $(CHECKS_DIR)/slvt_case/check.log; \
+		echo "CASE OK: the SLVT check fails the slice"; \
+	else \
+		cat $(CHECKS_DIR)/slvt_case/check.log; echo "CASE WRONG: the SLVT check failed for another reason"; exit 1; \
+	fi
+
+check-scan-case: $(CELL_MODELS)
+	@test -n "$(SCAN_DATABASE)" || { echo "CASE WRONG: no placed database of the slice"; exit 1; }
+	@python3 tests/cases/scan_skip_flop.py --database $(SCAN_DATABASE) --pnr-run "$(PNR_RUN)" \
+		--out $(CHECKS_DIR)/scan_case/broken.v
+	@if python3 scripts/check_scan.py --netlist $(CHECKS_DIR)/scan_case/broken.v --chains $(SCAN_CHAINS) \
+			--models $(GATE_MODELS) --sim "$(SIM_CHECK)" --work $(CHECKS_DIR)/scan_case \
+			> $(CHECKS_DIR)/scan_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/scan_case/check.log; echo "CASE WRONG: the scan check passed"; exit 1; \
+	elif grep -Eq '^ +2 .* FAIL$$' $(CHECKS_DIR)/scan_case/check.log; then \
+		grep -E '^( +[0-9]|fault|SCAN)' $(CHECKS_DIR)/scan_case/check.log; \
+		echo "CASE OK: the scan simulation fails chain 2"; \
+	else \
+		cat $(CHECKS_DIR)/scan_case/check.log; echo "CASE WRONG: the scan check failed for another reason"; exit 1; \
+	fi
+
+check-cases: check-reset-x-case check-slvt-case check-scan-case
+
+.PHONY: check-reset-x check-reset-x-gates check-slvt check-scan \
+        check-reset-x-case check-slvt-case check-scan-case check-cases
