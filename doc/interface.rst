@@ -352,8 +352,10 @@ access already acknowledged completes with its read data.
 6.2 Register reset alone
 ------------------------
 
-``reg_rst_n`` is synchronized to ``reg_clk``. A reset of the register domain
-alone leaves traffic running. ``reg_ack`` is low while the domain is in reset.
+``reg_rst_n`` is synchronized to ``reg_clk`` and must stay low for at least
+3 ``reg_clk`` edges. A reset of the register domain alone leaves traffic
+running. ``reg_ack`` is low from the third ``reg_clk`` edge after ``reg_rst_n``
+falls until the reset ends, and never rises while ``reg_req`` is low.
 A request in progress is dropped without a late or phantom acknowledge. A
 write that the core domain had already performed stays performed. A
 request raised in the first cycle after the reset ends is performed normally.

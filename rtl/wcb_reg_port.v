@@ -42,6 +42,8 @@ module wcb_reg_port (
 
     // A new request is passed only once the core acknowledge is low, so a
     // request dropped by a register reset leaves no phantom access behind.
+    // The acknowledge is raised only while reg_req is still high, because the
+    // synchronized reset lags a reset that falls together with the request.
     wire start = reg_req & ~request_level & ~ack_q & ~core_ack_sync;
 
     always @(posedge reg_clk) begin
@@ -53,8 +55,8 @@ module wcb_reg_port (
             request_level <= 1'b1;
         end else if (request_level & core_ack_sync) begin
             request_level <= 1'b0;
-            ack_q <= 1'b1;
-            rdata_q <= core_rdata;
+            ack_q <= reg_req;
+            rdata_q <= reg_req ? core_rdata : 32'd0;
         end else if (ack_q & ~reg_req) begin
             ack_q <= 1'b0;
             rdata_q <= 32'd0;
