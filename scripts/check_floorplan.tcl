@@ -2,14 +2,11 @@
 # check_floorplan.tcl  Floorplan and scan targets of a placed level
 # ==============================================================================
 
-# Holds the placed database and the flow's settings to the plan's targets:
-# utilization, SRAM keep-outs, pin sides, macro orientation, scan chains and
-# routing layers. CHECK_CASE names a script that is run on the loaded design
-# and settings first, to show that a fault is caught.
-
 source $::env(FLOW_DIR)/setup.tcl
 set stage $::env(STAGE)
 load_design $stage
+
+# Stored bad case
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     puts "Case $::env(CHECK_CASE)"
     source $::env(CHECK_CASE)

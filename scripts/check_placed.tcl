@@ -2,13 +2,11 @@
 # check_placed.tcl  Constraints, macros and supplies of a placed stage
 # ==============================================================================
 
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro or an unconnected supply. CHECK_CASE names a script that is
-# run on the loaded design first, to show that a fault is caught.
-
 source $::env(FLOW_DIR)/setup.tcl
 set stage $::env(STAGE)
 load_design $stage
+
+# Stored bad case
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     puts "Case $::env(CHECK_CASE)"
     source $::env(CHECK_CASE)
@@ -42,7 +40,7 @@ proc behind_clock_gate {pin_name} {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return 0 }
     foreach iterm [[$clock getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match ICG* [[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
             return 1
         }
     }
@@ -51,18 +49,23 @@ proc behind_clock_gate {pin_name} {
 
 foreach mode {func shift} {
     set_mode $mode
-    sta::with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
+    sta::with_output_to_variable text { check_setup -verbose }
     set listed {}
     set heading ""
+    set bare {}
     foreach line [split $text \n] {
-        if {[regexp {^Warning: (.*)} $line -> heading]} continue
-        set pin [string trim $line]
-        if {$pin eq ""} continue
+        if {[regexp {^Warning: (There .*)} $line -> heading]} {
+            dict set bare $heading 1
+            continue
+        }
+        if {![regexp {^\s+(\S.*)$} $line -> pin] || $heading eq ""} continue
+        dict unset bare $heading
         if {$mode eq "shift" && [string match *unconstrained* $heading] && [behind_clock_gate [string map {\\ {}} $pin]]} {
             continue
         }
         lappend listed "$heading $pin"
     }
+    lappend listed {*}[dict keys $bare]
     foreach item [lrange $listed 0 19] {
         fault "$mode: $item"
     }

@@ -3,8 +3,6 @@
 # check_selftest.sh  The floorplan and placement checks on bad inputs
 # ==============================================================================
 
-# Each stored case must make its check fail, and the unchanged design must
-# pass. Run from the project root after the slice's global placement.
 set -uo pipefail
 
 run="${PNR_RUN:?PNR_RUN names the place-and-route command}"
@@ -13,6 +11,7 @@ mkdir -p "$logs"
 passed=0
 failed=0
 
+# A stored case must make its check fail, and the unchanged design pass.
 expect() {
     local verdict=$1 script=$2 case=$3
     local name

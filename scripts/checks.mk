@@ -21,11 +21,11 @@ CHECK_MACROS  := macros/fakeram_256x128.v macros/fakeram7_64x256.v
 
 # The kit has Verilog models for the R flavour only, so the L and SL cells
 # get models written from their slow Liberty files. The clock gate has only a
-# state table there and comes from scripts/icg_model.v instead.
+# state table there and comes from tb/ICGx1_ASAP7_75t_L.sv instead.
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_LIBS  := $(foreach family,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT, \
                  $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
-GATE_MODELS := $(CELL_MODELS) scripts/icg_model.v $(CHECK_MACROS)
+GATE_MODELS := $(CELL_MODELS) tb/ICGx1_ASAP7_75t_L.sv $(CHECK_MACROS)
 
 $(CELL_MODELS): $(CHECK_LIBS)
 	@test $(words $(CHECK_LIBS)) -eq 10 || { echo "expected 10 Liberty files in $(CHECK_LIB_DIR), found $(words $(CHECK_LIBS))"; exit 1; }
@@ -39,7 +39,7 @@ $(CELL_MODELS): $(CHECK_LIBS)
 # ------------------------------------------------------------------------------
 
 RESET_X_RTL   ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
-RESET_X_BENCH := scripts/check_reset_x.sv scripts/icg_model.v $(CHECK_MACROS)
+RESET_X_BENCH := scripts/check_reset_x.sv tb/ICGx1_ASAP7_75t_L.sv $(CHECK_MACROS)
 RESET_X_LINES := ^(ing_ready rose|traffic|unknown|RESET-X)
 
 # $(1) work folder, $(2) design files. Passes only on exit 0 with a PASS line.
