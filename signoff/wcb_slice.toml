@@ -43,3 +43,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Every slice port is registered next to its pin, so the top keeps 800 ps of
+# each boundary hop for the spine wire and the slice 170 ps after uncertainty.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10

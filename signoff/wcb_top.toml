@@ -34,6 +34,11 @@ model = ["macros/fakeram_256x128.v"]
 name  = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
+[[macro]]
+name = "wcb_slice"
+lef  = "build/wcb_slice/views/wcb_slice.lef"
+lib  = { slow = "build/wcb_slice/views/wcb_slice_SS.lib", typical = "build/wcb_slice/views/wcb_slice_TT.lib", fast = "build/wcb_slice/views/wcb_slice_FF.lib" }
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -43,3 +48,41 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ------------------------------------------------------------------------------
+# Port budgets outside the specification's modes
+# ------------------------------------------------------------------------------
+
+# Functional ports keep their functional budgets in shift
+[[timing.port]]
+name      = ["ing_*", "hrsp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["fput_*", "fcmp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# Scan ports carry no data in the functional mode
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10

@@ -1,0 +1,157 @@
+# ==============================================================================
+# wcb_slice.tcl  Slice settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+set cells(dont_use) {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFLQN* SDFL*
+    DHLx* DLLx* ICGx*DC_*
+}
+set cells(tap) TAPCELL_ASAP7_75t_L
+set cells(scan) {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline comes from the first synthesis at 54% utilization, SRAMs
+# counted, 1.4 times as wide as high. Once frozen, die holds its size.
+set floorplan(style)        block
+set floorplan(macro_script) slice_macros.tcl
+set floorplan(pin_script)   slice_pins.tcl
+set floorplan(utilization)  54
+set floorplan(aspect)       1.4
+set floorplan(die)          {}
+set floorplan(margin)       1.08
+set floorplan(x_step)       0.432
+set floorplan(y_step)       2.16
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Data bank 0 stands on the west edge and bank 1 on the east edge, each as two
+# SRAMs stacked with their pins facing the middle. The directory stands
+# upright in the middle with its pins to the west, toward the compare logic.
+# All of them keep a band free along the pin edge for the port registers.
+set macro(port_band)   15.12
+set macro(stack_gap)   0.54
+set macro(halo)        2.16
+set macro(dir_master)  fakeram_256x128
+set macro(data_master) fakeram7_64x256
+set macro(bank0)       {*bank\[0\]*}
+set macro(bank1)       {*bank\[1\]*}
+set macro(dir_offset)  0.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Every signal pin sits on the spine edge, grouped in the order in which the
+# top's buses run, with core_clk in the middle of the edge.
+set pins(edge)  bottom
+set pins(layer) M5
+set pins(clock) core_clk
+set pins(groups) {
+    ingress    {in_valid in_hdr* in_data* in_credit}
+    put        {put_req put_len* put_grant put_valid put_last put_hdr* put_data*}
+    response   {rsp_credit rsp_valid rsp_data*}
+    completion {cmp_valid cmp_data*}
+    control    {rst_n slice_id* cfg_* evt_*}
+    scan       {scan_en scan_in* scan_out*}
+}
+set pins(group_gap) 0.96
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set pdn(script)     slice_grid.tcl
+set pdn(rail_width) 0.018
+set pdn(m5_width)   0.12
+set pdn(m5_spacing) 0.072
+set pdn(m5_pitch)   5.4
+set pdn(m5_offset)  0.3
+set pdn(m6_width)   0.288
+set pdn(m6_spacing) 0.096
+set pdn(m6_pitch)   5.4
+set pdn(m6_offset)  0.513
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place(timing_driven) 1
+set place(density)       0.62
+set place(slew_margin)   10
+set place(cap_margin)    10
+set place(setup_margin)  0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Four chains from scan_in[3:0] to scan_out[3:0], all on core_clk.
+set scan(domains)     {core_clk 0 3}
+set scan(columns)     4
+set scan(blocks)      {}
+set scan(block_clock) {}
+set scan(sync_first)  {sync\.stage\[0\]}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set report(script) slice_report.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where the tree runs, in place of the
+# platform's average of 51 ohm/um. The SRAM clock pins leave the tree while it
+# is built and join the nearest ungated leaf after it, because the tree builder
+# would otherwise balance them on a macro tree of their own.
+set cts(wire_layer)  M5
+set cts(buffers)     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(detach)      {fakeram* clk}
+set cts(gate)        ICG*
+set cts(max_skew)    40
+
+# ------------------------------------------------------------------------------
+# Timing repair after the tree
+# ------------------------------------------------------------------------------
+
+# The hold margin covers the spread between estimated and extracted wires and
+# the 4 to 6 ps by which hold inside a block reads worse in flat timing. The
+# SRAM inputs ask about 50 ps of hold at every corner on their own.
+set post_cts(setup_margin) 5
+set post_cts(hold_margin)  8
+set post_cts(hold_buffer)  BUFx2_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route(signal_layers) M2-M6
+set route(clock_layers)  M4-M6
+set route(adjustment)    0.25
+set route(top_layer)     M6
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+set finish(fill) {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}

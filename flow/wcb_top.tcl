@@ -1,0 +1,169 @@
+# ==============================================================================
+# wcb_top.tcl  Top-level settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+# Spine repeaters are LVT, which keeps SLVT under a quarter of the cells.
+set cells(dont_use) {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFLQN* SDFL*
+    DHLx* DLLx* ICGx*DC_*
+    BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL
+}
+set cells(tap) TAPCELL_ASAP7_75t_L
+set cells(scan) {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Four columns of two slices, 12 um channels between the columns and 12 um
+# margins at the edges, with the 74 um spine between the rows. The spine
+# holds the worst cut of about 1,630 wires in 80% of the derated M4 and M6
+# tracks.
+set floorplan(style)         columns
+set floorplan(macro_script)  top_macros.tcl
+set floorplan(pin_script)    top_pins.tcl
+set floorplan(region_script) top_regions.tcl
+set floorplan(block_master)  wcb_slice
+set floorplan(columns)       4
+set floorplan(channel)       12
+set floorplan(edge_margin)   12
+set floorplan(spine)         74
+set floorplan(die)           {}
+set floorplan(margin)        1.08
+set floorplan(x_step)        0.432
+set floorplan(y_step)        0.27
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macro(halo)  1.08
+set macro(north) R0
+set macro(south) MX
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+# Spine units by the data flow: ingress, response FIFOs and registers at the
+# west end, the put arbiter and port registers at the east end, and one
+# merge stage of each bus in every column. The west end spans column 0, the
+# east end the last 60 um, and the merge stages of columns 1 to 3 take the
+# middle 40% of their column. The floorplan check holds every unit to its
+# part of the spine.
+set regions(east_width)   60
+set regions(column_share) 0.4
+set regions(cone_depth)   2
+set regions(west) {
+    {^u_ingress\.}
+    {^u_rsp_merge\.}
+    {^u_regs\.}
+    {^u_reg_port\.}
+    {^u_reset\.u_}
+}
+set regions(east) {
+    {^u_egress\.(port_|cmp_|credit|grant|pending|pointer|busy)}
+}
+set regions(column) {
+    {^u_egress\.merge_beat\[(\d)\]}
+    {^u_egress\.merge_valid\[(\d)\]}
+    {^u_rsp_merge\.merge_data\[(\d)\]}
+    {^u_reset\.stage_rst_n\[(\d)\]}
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Host link on the west edge and fabric port on the east edge, both across
+# the spine. Register port, scan, clocks and resets on the south edge, with
+# core_clk near the southwest corner.
+set pins(west) {
+    ingress  {ing_valid ing_ready ing_hdr* ing_data*}
+    response {hrsp_valid hrsp_ready hrsp_data*}
+}
+set pins(east) {
+    put        {fput_credit fput_valid fput_last fput_hdr* fput_data*}
+    completion {fcmp_valid fcmp_data*}
+}
+set pins(south) {
+    reset    {core_rst_n reg_clk reg_rst_n}
+    register {reg_req reg_we reg_ack reg_addr* reg_wdata* reg_rdata*}
+    scan     {scan_en scan_in[15] scan_out[15]}
+}
+
+# Chain k of the core_clk chains runs in the k-th fifteenth of the spine, west
+# to east, so its two scan pins stand on the south edge below it. Spans are in
+# um from the west edge, or from the east edge where negative.
+set pins(scan_chains)  15
+set pins(scan_span)    {170 -20}
+set pins(clock)        core_clk
+set pins(clock_offset) 14
+set pins(side_layer)   {M4 M6}
+set pins(south_layer)  M5
+set pins(south_span)   {20 160}
+set pins(group_gap)    0.96
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set pdn(script)     top_grid.tcl
+set pdn(rail_width) 0.018
+set pdn(m5_width)   0.12
+set pdn(m5_spacing) 0.072
+set pdn(m5_pitch)   10.8
+set pdn(m5_offset)  0.3
+set pdn(m8_width)   1.6
+set pdn(m8_spacing) 1.6
+set pdn(m8_pitch)   21.6
+set pdn(m9_width)   1.6
+set pdn(m9_spacing) 1.6
+set pdn(m9_pitch)   21.6
+set pdn(m8_m9_cut)  0.114
+set pdn(stack_cut)  {0.34 0.114}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place(timing_driven) 0
+set place(density)       0.55
+set place(slew_margin)   10
+set place(cap_margin)    10
+set place(setup_margin)  0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 14 string the slices' chains with the top's core_clk flops, and
+# chain 15 holds the reg_clk flops alone.
+set scan(domains)     {core_clk 0 14 reg_clk 15 15}
+set scan(columns)     2
+set scan(blocks)      {wcb_slice}
+set scan(block_clock) core_clk
+set scan(sync_first)  {sync\.stage\[0\]}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set report(script) top_report.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route(signal_layers) M2-M7
+set route(clock_layers)  M4-M7
+set route(adjustment)    0.25
