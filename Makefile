@@ -233,6 +233,33 @@ check-selftest: $(SLICE)/global.done
 -include flow/backend.mk
 
 # ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+CI_OUT       := $(BUILD)/signoff/ci
+
+# Function checks of both levels, the slice's flow through global placement
+# with its checks and equivalence proof, the early sign-off of both levels, and
+# the four-state reset simulation.
+ci: ci-function ci-flow ci-early check-reset-x
+
+ci-function:
+	$(SIGNOFF) run signoff/wcb_top.toml --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/wcb_top -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/wcb_slice.toml --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/wcb_slice -j $(SIGNOFF_JOBS)
+
+# The slice is judged on its placed and stitched database, the top on its
+# synthesized netlist, which needs the slice's views.
+ci-early: $(SLICE)/global.done $(TOP)/synth.done
+	$(SIGNOFF) run signoff/wcb_slice.toml --early $(SLICE)/pnr/5_stitch.def \
+	    --out $(CI_OUT)/wcb_slice.early -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/wcb_top.toml --early $(TOP)/synth/synth.v \
+	    --out $(CI_OUT)/wcb_top.early -j $(SIGNOFF_JOBS)
+
+# ------------------------------------------------------------------------------
 # Model
 # ------------------------------------------------------------------------------
 
@@ -247,4 +274,4 @@ clean-flow:
 .PHONY: FORCE slice-synth slice-floorplan slice-global slice-place slice-views \
         top-synth top-floorplan top-place top-groute synth floorplan place \
         ci-flow check-placed-slice check-placed-top check-floorplan-slice check-floorplan-top \
-        check-selftest model clean-flow
+        check-selftest model clean-flow ci ci-function ci-early
