@@ -1,0 +1,19 @@
+.. ============================================================================
+.. runs.rst  Table of layout and sign-off runs
+.. ============================================================================
+
+==========
+Run table
+==========
+
+Each run that decided something has a record in this folder. Figures are at
+SS for setup and FF for hold, in ps, with the area in um2 of standard cells.
+
+===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======
+Run  Level       Stage reached    WNS     TNS    Hold    Overflow  DRC    Area    Commit
+===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======
+1    wcb_slice   synthesis        n/a     n/a    n/a     n/a       n/a    6,467   1d75012
+1    wcb_top     synthesis        n/a     n/a    n/a     n/a       n/a    4,150   1d75012
+2    wcb_slice   placement        +46.2   0      -17.1   n/a       n/a    7,763   5d80db7
+2    wcb_top     global route     +21.6   0      -3.0    440       n/a    6,211   5d80db7
+===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======
