@@ -339,9 +339,11 @@ module wcb_combine #(
                 wire        tag_clk;
                 reg  [15:0] tag_store;
 
+                // An opening group ignores its old tag-valid bits, which are
+                // random after power-up and can be left set by a core reset.
                 wcb_clock_gate u_cg (
                     .clk     (clk),
-                    .enable  (write_oh[g] & stage_line[l] & stage_evict & ~tag_valid[g][l]),
+                    .enable  (write_oh[g] & stage_line[l] & stage_evict & (open_oh[g] | ~tag_valid[g][l])),
                     .scan_en (scan_en),
                     .gclk    (tag_clk)
                 );

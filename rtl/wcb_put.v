@@ -195,22 +195,27 @@ module wcb_put (
     // Header fields {entry, slice, len, addr}, the other bits are zero
     wire [48:0] first_hdr = {req_entry, slice_id, req_len, req_block, req_start};
 
+    // The beats left are reset as well, because a stale count of 1 reads as
+    // a last beat while idle and would free a group.
     always @(posedge clk) begin
         if (!rst_n) begin
             seq_active       <= 1'b0;
+            seq_left         <= 2'd0;
             group_free_valid <= 1'b0;
             evt_put          <= 1'b0;
         end else begin
             seq_active       <= fetch & ~fetch_last;
             group_free_valid <= fetch_frees_group;
             evt_put          <= fetch_first;
+            if (fetch) begin
+                seq_left <= fetch_first ? req_len : seq_left - 2'd1;
+            end
         end
     end
 
     always @(posedge clk) begin
         if (fetch) begin
             seq_line  <= fetch_line + 2'd1;
-            seq_left  <= fetch_first ? req_len : seq_left - 2'd1;
             seq_group <= fetch_group;
             seq_last  <= fetch_first ? req_last : seq_last;
         end
