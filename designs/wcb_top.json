@@ -76,7 +76,8 @@
   "model": "tb/wcb_ref_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "wcb_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -647,6 +647,8 @@ module wcb_tb;
     // Register port
     // ========================================================================
 
+    // Register-side inputs change 1 ns after the reg_clk edge, so that every
+    // simulator samples them at the next edge and none sees them early.
     task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
                               output bit [31:0] rdata, output bit ok, input int timeout_ns = 3000);
         longint     start;
@@ -658,10 +660,10 @@ module wcb_tb;
             @(posedge reg_clk);
         end
         filler = 32'(rng.next());
-        reg_req   <= 1'b1;
-        reg_we    <= write;
-        reg_addr  <= address;
-        reg_wdata <= write ? wdata : filler;
+        reg_req   <= #1 1'b1;
+        reg_we    <= #1 write;
+        reg_addr  <= #1 address;
+        reg_wdata <= #1 write ? wdata : filler;
         start = longint'($time);
         do begin
             @(posedge reg_clk);
@@ -669,12 +671,12 @@ module wcb_tb;
         if (reg_ack !== 1'b1) begin
             fail($sformatf("register %s of %h got no reg_ack within %0d ns", write ? "write" : "read",
                            address, timeout_ns));
-            reg_req <= 1'b0;
+            reg_req <= #1 1'b0;
             return;
         end
         rdata = reg_rdata;
         ok    = 1'b1;
-        reg_req <= 1'b0;
+        reg_req <= #1 1'b0;
         start = longint'($time);
         do begin
             @(posedge reg_clk);
@@ -821,7 +823,7 @@ module wcb_tb;
     task automatic start_block(input bit early_request);
         wcb_message first;
         repeat (12) @(posedge reg_clk);
-        reg_rst_n <= 1'b1;
+        reg_rst_n <= #1 1'b1;
         @(posedge core_clk);
         core_release_request = 1'b1;
         @(posedge core_clk);
@@ -1792,21 +1794,21 @@ module wcb_tb;
                 for (int offset = 0; offset < 8; offset++) begin
                     // A read in progress when the register domain resets
                     @(posedge reg_clk);
-                    reg_req   <= 1'b1;
-                    reg_we    <= 1'b0;
-                    reg_addr  <= REG_CONTROL;
+                    reg_req   <= #1 1'b1;
+                    reg_we    <= #1 1'b0;
+                    reg_addr  <= #1 REG_CONTROL;
                     repeat (offset) @(posedge reg_clk);
                     accepted_before = ingress_count;
-                    reg_rst_n <= 1'b0;
-                    reg_req   <= 1'b0;
+                    reg_rst_n <= #1 1'b0;
+                    reg_req   <= #1 1'b0;
                     repeat (5) @(posedge reg_clk);
                     accepted_in_reset += ingress_count - accepted_before;
 
                     // First cycle after the reset
-                    reg_rst_n <= 1'b1;
-                    reg_req   <= 1'b1;
-                    reg_we    <= 1'b0;
-                    reg_addr  <= REG_ID;
+                    reg_rst_n <= #1 1'b1;
+                    reg_req   <= #1 1'b1;
+                    reg_we    <= #1 1'b0;
+                    reg_addr  <= #1 REG_ID;
                     value = 32'd0;
                     ok    = 1'b0;
                     for (int wait_edges = 0; wait_edges < 40 && !ok; wait_edges++) begin
@@ -1816,7 +1818,7 @@ module wcb_tb;
                             value = reg_rdata;
                         end
                     end
-                    reg_req <= 1'b0;
+                    reg_req <= #1 1'b0;
                     if (!ok) begin
                         fail($sformatf("request in the first cycle after a register reset (offset %0d) got no reg_ack",
                                        offset));
@@ -1830,15 +1832,15 @@ module wcb_tb;
                     // A write cut by the reset takes effect or not, nothing else
                     if (offset == 3) begin
                         @(posedge reg_clk);
-                        reg_req   <= 1'b1;
-                        reg_we    <= 1'b1;
-                        reg_addr  <= REG_CONTROL;
-                        reg_wdata <= 32'h0000_3801;
+                        reg_req   <= #1 1'b1;
+                        reg_we    <= #1 1'b1;
+                        reg_addr  <= #1 REG_CONTROL;
+                        reg_wdata <= #1 32'h0000_3801;
                         repeat (2) @(posedge reg_clk);
-                        reg_rst_n <= 1'b0;
-                        reg_req   <= 1'b0;
+                        reg_rst_n <= #1 1'b0;
+                        reg_req   <= #1 1'b0;
                         repeat (4) @(posedge reg_clk);
-                        reg_rst_n <= 1'b1;
+                        reg_rst_n <= #1 1'b1;
                         repeat (2) @(posedge reg_clk);
                         reg_read(REG_CONTROL, value);
                         if (value !== distinct && value !== 32'h0000_3801) begin
