@@ -108,6 +108,18 @@ DR-12  Each evicted line must first be owned, so a     minor     The workload ta
 3. Status
 =========
 
-No finding is open in the specification. The tests and runs named above had
-not been run when this table was written, so none is recorded here as
-passed. Their results are kept in ``runs/`` and in the sign-off reports.
+No finding is open in the specification. The covering runs have been made
+as listed below. Their logs are in the sign-off reports and their figures in
+``runs/``.
+
+=======================================  ============================================
+Covering test or run                     Result
+=======================================  ============================================
+Bench runs on the RTL (all ten)          Pass in the sign-off bench and in the
+                                         four-state simulator, commit f39f932
+``make throughput``                      See ``runs/throughput.rst``
+``make model``                           Both models pass with the two fixes of the
+                                         protocol model document, commit a9e35e5
+First synthesis count (DR-10)            ``runs/first_synthesis.rst``
+Top's first global route (DR-7)          ``runs/first_placement.rst``
+=======================================  ============================================
