@@ -58,6 +58,7 @@ module wcb_port_checker (
     int           beats_left = 0;
     logic [63:0]  put_header = '0;
     int           credits = 0;
+    bit           overflow_allowed = 1'b0;
 
     always @(posedge core_clk) begin
         if (core_rst_n !== 1'b1) begin
@@ -155,8 +156,12 @@ module wcb_port_checker (
             if (fput_credit === 1'b1) begin
                 credits++;
             end
-            if (credits > 255) begin
+            // Credits beyond 255 are lost, which a sequence may rely on.
+            if (credits > 255 && !overflow_allowed) begin
                 report("testbench gave the block more than 255 credits");
+            end
+            if (credits > 255) begin
+                credits = 255;
             end
         end
 

@@ -176,6 +176,7 @@ module wcb_tb;
     int            credit_return_delay = 2;
     int            credit_percent = 100;
     bit            credits_held = 1'b0;
+    int            extra_credits = 0;
     int            block_credits = 0;
     int            fabric_wake = 0;
     int            completion_latency = 480;
@@ -255,6 +256,10 @@ module wcb_tb;
         addr[10:5]  = set[7:2];
         addr[39:11] = upper[28:0];
         return addr;
+    endfunction
+
+    function automatic bit [39:0] block_line(int slice, int block, int position);
+        return 40'(((block * SLICES) + slice) * 4 + position);
     endfunction
 
     function automatic wcb_message make(bit [1:0] op, bit [39:0] addr, bit dirty);
@@ -364,6 +369,7 @@ module wcb_tb;
         completion_due.delete();
         completion_tag.delete();
         block_credits = 0;
+        extra_credits = 0;
         in_put = 1'b0;
         put_beats.delete();
     endfunction
@@ -484,7 +490,7 @@ module wcb_tb;
                 in_put = 1'b0;
             end
         end
-        if (fput_credit === 1'b1) begin
+        if (fput_credit === 1'b1 && block_credits < 255) begin
             block_credits++;
         end
     endtask
@@ -623,7 +629,10 @@ module wcb_tb;
             void'(credit_returns.pop_front());
             credit_pool++;
         end
-        if (!credits_held && credit_pool > 0 && rng.chance(credit_percent)) begin
+        if (extra_credits > 0) begin
+            fput_credit <= 1'b1;
+            extra_credits--;
+        end else if (!credits_held && credit_pool > 0 && rng.chance(credit_percent)) begin
             fput_credit <= 1'b1;
             credit_pool--;
         end else begin
@@ -1313,6 +1322,17 @@ module wcb_tb;
         end
     endtask
 
+    task automatic wait_puts(input int count, input int limit = 2000);
+        longint start = cycle;
+        while (put_log.size() < count) begin
+            @(posedge core_clk);
+            if (cycle - start > limit) begin
+                fail($sformatf("%0d of %0d puts seen within %0d cycles", put_log.size(), count, limit));
+                return;
+            end
+        end
+    endtask
+
     task automatic wait_granted_except(input int count, input int limit = 2000);
         longint start = cycle;
         while (model.outstanding != count || !traffic_idle()) begin
@@ -1653,6 +1673,167 @@ module wcb_tb;
         wait_quiet(10000, "protocol errors");
     endtask
 
+    // Two and three EVICTs of one line in one open group, in every slice.
+    // Each EVICT gets its own CMP, and the line is put once.
+    task automatic race_extra_writes();
+        bit [39:0] x;
+        bit [39:0] y;
+        completion_latency = 30;
+        set_control(32'h0000_FF01);
+
+        // Three writes of one line
+        for (int slice = 0; slice < SLICES; slice++) begin
+            x = block_line(slice, 2000, 1);
+            void'(send_evict(block_line(slice, 2000, 0)));
+            for (int i = 0; i < 3; i++) begin
+                void'(send_evict(x));
+            end
+        end
+        wait_quiet(5000, "three writes of one line");
+
+        // Two lines written twice, in two groups at once
+        for (int slice = 0; slice < SLICES; slice++) begin
+            x = block_line(slice, 2001, 2);
+            y = block_line(slice, 2002, 3);
+            void'(send_evict(x));
+            void'(send_evict(y));
+            void'(send_evict(x));
+            void'(send_evict(y));
+            void'(send_evict(block_line(slice, 2001, 0)));
+        end
+        wait_quiet(5000, "two lines written twice");
+
+        // A line written twice stays in its open group while other puts of
+        // the slice complete.
+        for (int slice = 0; slice < SLICES; slice++) begin
+            x = block_line(slice, 2003, 2);
+            void'(send_evict(x));
+            void'(send_evict(x));
+        end
+        for (int block = 0; block < 6; block++) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+                for (int position = 0; position < 4; position++) begin
+                    void'(send_evict(block_line(slice, 2010 + block, position)));
+                end
+            end
+        end
+        wait_quiet(5000, "a written-twice line beside other puts");
+
+        for (int slice = 0; slice < SLICES; slice++) begin
+            x = block_line(slice, 2000, 1);
+            y = block_line(slice, 2003, 2);
+            if (model.line(x).puts_seen != 1 || model.line(y).puts_seen != 1) begin
+                fail($sformatf("slice %0d: lines written more than once in one open group put %0d and %0d times",
+                               slice, model.line(x).puts_seen, model.line(y).puts_seen));
+            end
+        end
+        set_control(CONTROL_RESET);
+        completion_latency = 120;
+    endtask
+
+    // A full group table drains an old group for a new block, well before
+    // the age limit would. Which group is the oldest to the cycle is not
+    // fixed, so any of the 32 open blocks may be put. Then every group of
+    // the slice takes all four lines.
+    task automatic race_group_table();
+        wcb_message late;
+        bit [39:0]  first;
+        bit [39:0]  last;
+        set_control(32'h0000_FF01);
+        for (int slice = 0; slice < SLICES; slice++) begin
+            put_log.delete();
+            put_log_cycles.delete();
+            for (int block = 0; block < 32; block++) begin
+                void'(send_evict(block_line(slice, 2100 + block, 0)));
+            end
+            late = send_evict(block_line(slice, 2132, 0));
+            wait_traffic_idle();
+            while (cycle < late.cycle + 120) begin
+                @(posedge core_clk);
+            end
+            first = block_line(slice, 2100, 0);
+            last  = block_line(slice, 2131, 0);
+            if (put_log.size() == 0) begin
+                fail($sformatf("slice %0d: no group drained within 120 cycles of a block arriving at a full group table",
+                               slice));
+            end
+            foreach (put_log[i]) begin
+                if (put_log[i][39:0] < first || put_log[i][39:0] > last || put_log[i][41:40] != 2'd0) begin
+                    fail($sformatf("slice %0d: put at line %h is not one of the open groups", slice, put_log[i][39:0]));
+                end
+            end
+
+            for (int position = 1; position < 4; position++) begin
+                for (int block = 1; block <= 32; block++) begin
+                    void'(send_evict(block_line(slice, 2100 + block, position)));
+                end
+            end
+            wait_quiet(5000, "full group table");
+        end
+        set_control(CONTROL_RESET);
+    endtask
+
+    // A line of a block whose old group has drained and completed opens a
+    // new group, with COMBINE_EN high and low.
+    task automatic race_group_again();
+        for (int pass = 0; pass < 2; pass++) begin
+            if (pass == 1) begin
+                set_control(32'h0000_2000);
+            end
+            for (int slice = 0; slice < SLICES; slice++) begin
+                void'(send_evict(block_line(slice, 2200 + pass, 0)));
+            end
+            wait_quiet(3000, "first line of a block");
+            for (int slice = 0; slice < SLICES; slice++) begin
+                void'(send_evict(block_line(slice, 2200 + pass, 1)));
+                void'(send_evict(block_line(slice, 2200 + pass, 0)));
+            end
+            wait_quiet(3000, "same block after its group completed");
+            for (int slice = 0; slice < SLICES; slice++) begin
+                for (int position = 0; position < 4; position++) begin
+                    void'(send_evict(block_line(slice, 2202 + pass, position)));
+                end
+            end
+            wait_quiet(3000, "four lines of one block");
+        end
+        set_control(CONTROL_RESET);
+    endtask
+
+    // EVICT right behind a forwarded SNOOP of the line, in every slice. The EVICT answers the snoop, so no error.
+    task automatic race_snoop_evict();
+        bit [39:0] addrs[$];
+        for (int slice = 0; slice < SLICES; slice++) begin
+            addrs.push_back(line_at(slice, 230 + slice, 460));
+        end
+        own_lines(addrs);
+        dirty_percent = 100;
+        foreach (addrs[i]) begin
+            void'(send_snoop(addrs[i]));
+            void'(send_evict(addrs[i]));
+        end
+        wait_quiet(5000, "EVICT behind a SNOOP");
+        dirty_percent = 50;
+        for (int slice = 0; slice < SLICES; slice++) begin
+            reg_expect(counter_address(slice, COUNTER_PROTO_ERRORS), model.count_proto_errors[slice],
+                       $sformatf("slice %0d PROTO_ERRORS after EVICT behind a SNOOP", slice));
+        end
+    endtask
+
+    // Groups of two runs (lines 0, 1 and 3) while fabric credits are scarce
+    // and the group table is reused, in every slice.
+    task automatic race_split_reuse();
+        credit_percent = 30;
+        for (int block = 0; block < 32; block++) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+                void'(send_evict(block_line(slice, 2300 + block, 0)));
+                void'(send_evict(block_line(slice, 2300 + block, 1)));
+                void'(send_evict(block_line(slice, 2300 + block, 3)));
+            end
+        end
+        wait_quiet(10000, "two runs with scarce credits");
+        credit_percent = 100;
+    endtask
+
     // +skip=NAME leaves one case out while another is being diagnosed.
     function automatic bit race_selected(string name);
         string skipped;
@@ -1680,6 +1861,11 @@ module wcb_tb;
         if (race_selected("put_runs")) race_put_runs();
         if (race_selected("errors")) race_errors();
         if (race_selected("double_write")) race_double_write();
+        if (race_selected("extra_writes")) race_extra_writes();
+        if (race_selected("group_table")) race_group_table();
+        if (race_selected("group_again")) race_group_again();
+        if (race_selected("snoop_evict")) race_snoop_evict();
+        if (race_selected("split_reuse")) race_split_reuse();
         evict_all_owned();
         check_counters();
     endtask
@@ -1884,6 +2070,9 @@ module wcb_tb;
         realtime    ack_time;
         bit         access_done;
         int         in_window = 0;
+        wcb_message lone_lines[SLICES];
+        int         lone_put;
+        int         granted_beats;
 
         completion_latency = 80;
         start_block(1'b0);
@@ -1974,8 +2163,65 @@ module wcb_tb;
             fail($sformatf("lone line put %0d cycles after arrival with AGE_LIMIT 0",
                            put_log_cycles[0] - lone.cycle));
         end
+
+        // AGE_LIMIT 64: a lone line in every slice
+        set_control(32'h0000_4001);
+        addrs.delete();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            addrs.push_back(line_at(slice, 52, 601));
+        end
+        own_lines(addrs);
+        put_log.delete();
+        put_log_cycles.delete();
+        foreach (addrs[i]) begin
+            lone_lines[i] = send_evict(addrs[i]);
+        end
+        wait_quiet(3000, "AGE_LIMIT 64 in every slice");
+        foreach (addrs[i]) begin
+            lone_put = -1;
+            foreach (put_log[j]) begin
+                if (put_log[j][39:0] == addrs[i]) begin
+                    lone_put = j;
+                end
+            end
+            if (lone_put < 0) begin
+                fail($sformatf("lone line of slice %0d not put with AGE_LIMIT 64", i));
+            end else if (put_log_cycles[lone_put] - lone_lines[i].cycle < 40
+                         || put_log_cycles[lone_put] - lone_lines[i].cycle > 200) begin
+                fail($sformatf("lone line of slice %0d put %0d cycles after arrival with AGE_LIMIT 64", i,
+                               put_log_cycles[lone_put] - lone_lines[i].cycle));
+            end
+        end
         set_control(CONTROL_RESET);
         check_slice_counters(4);
+
+        // 300 credits with no put: the block holds 255 and loses the rest
+        wait_quiet(3000, "before extra credits");
+        u_checker.overflow_allowed = 1'b1;
+        extra_credits = 300;
+        wait_cycles(320);
+        u_checker.overflow_allowed = 1'b0;
+        check_status();
+        credits_held = 1'b1;
+        put_log.delete();
+        for (int i = 0; i < 320; i++) begin
+            void'(send_evict(40'(24000 + i)));
+        end
+        wait_cycles(1500);
+        granted_beats = 0;
+        foreach (put_log[i]) begin
+            granted_beats += put_log[i][41:40] + 1;
+        end
+        $display("NOTE %0d beats sent on 255 credits", granted_beats);
+        if (granted_beats > 255) begin
+            fail($sformatf("%0d beats sent after 300 credits with no put, at most 255 may be", granted_beats));
+        end
+        // The fabric drops the credits the block lost, so the count stays
+        // below the saturation that a put in flight would blur.
+        credit_pool  = credit_pool - 127;
+        credits_held = 1'b0;
+        wait_quiet(5000, "after extra credits");
+        check_status();
 
         // DR-9: core reset in the acknowledge window of a read. The reset
         // moves across the read in 12 steps, from before the request to
@@ -2041,7 +2287,10 @@ module wcb_tb;
     // ========================================================================
 
     task automatic test_backpressure();
-        bit [39:0] addrs[$];
+        bit [39:0]  addrs[$];
+        wcb_message probes[2];
+        longint     start_count;
+        int         latency;
         completion_latency = 150;
         completion_jitter  = 150;
         start_block(1'b0);
@@ -2103,6 +2352,67 @@ module wcb_tb;
         wait_cycles(400);
         hold_replies = 1'b0;
         wait_quiet(20000, "snoop and parking entries full");
+
+        // Completions of 16 puts per slice back to back while hrsp is held
+        addrs.delete();
+        for (int block = 0; block < PUT_ENTRIES; block++) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+                addrs.push_back(block_line(slice, 3000 + block, block % 4));
+            end
+        end
+        own_lines(addrs);
+        put_log.delete();
+        completions_held = 1'b1;
+        ready_mode       = READY_LOW;
+        foreach (addrs[i]) begin
+            void'(send_evict(addrs[i]));
+        end
+        wait_puts(addrs.size(), 3000);
+        completions_held = 1'b0;
+        wait_cycles(400);
+        ready_mode = READY_ALWAYS;
+        wait_quiet(10000, "completions while hrsp is held");
+
+        // Round robin over the response columns: a SNOOP of an absent line
+        // in one column meets sustained CMPs of the other three.
+        ready_mode    = READY_RANDOM;
+        ready_percent = 50;
+        completion_latency = 40;
+        completion_jitter  = 0;
+        for (int column = 0; column < 4; column++) begin
+            start_count = ingress_count;
+            for (int block = 0; block < 24; block++) begin
+                for (int slice = 0; slice < SLICES; slice++) begin
+                    if (slice / 2 != column) begin
+                        for (int position = 0; position < 4; position++) begin
+                            void'(send_evict(block_line(slice, 3100 + column * 24 + block, position)));
+                        end
+                    end
+                end
+            end
+            while (ingress_count - start_count < 150) begin
+                @(posedge core_clk);
+            end
+            for (int side = 0; side < 2; side++) begin
+                probes[side] = send_snoop(line_at(column * 2 + side, 240 + column, 900));
+                void'(traffic.pop_back());
+                traffic.push_front(probes[side]);
+            end
+            wait_quiet(10000, "response round robin");
+            for (int side = 0; side < 2; side++) begin
+                latency = int'(response_first_cycle[response_key(RSP_CMP, 1'b1, probes[side].tag)]
+                               - probes[side].cycle);
+                $display("NOTE column %0d slice %0d: CMP of an absent line after %0d cycles under contention",
+                         column, column * 2 + side, latency);
+                if (latency > 200) begin
+                    fail($sformatf("slice %0d CMP waited %0d cycles while the other columns kept hrsp busy",
+                                   column * 2 + side, latency));
+                end
+            end
+        end
+        ready_mode = READY_ALWAYS;
+        completion_latency = 150;
+        completion_jitter  = 150;
 
         // Everything random at once
         ready_mode      = READY_RANDOM;
