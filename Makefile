@@ -136,11 +136,12 @@ slice-views:     $(SLICE)/views.done
 # ------------------------------------------------------------------------------
 
 TOP       := $(BUILD)/wcb_top
-VIEWS     := $(CURDIR)/$(SLICE)/views
+VIEWS     := $(CURDIR)/$(SLICE)/handoff
 TOP_ENV   := DESIGN=wcb_top RESULTS_DIR=$(CURDIR)/$(TOP)/pnr REPORTS_DIR=$(CURDIR)/$(TOP)/reports \
              NETLIST=$(CURDIR)/$(TOP)/synth/synth.v BLOCK_VIEWS=$(VIEWS)
 
-$(TOP)/synth.hash: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/wcb_top.func.sdc tools/tools.mk $(SLICE)/views.hash FORCE | $(SLICE)/views.done
+# The top is built on the routed slice's hand-off views (flow/backend.mk).
+$(TOP)/synth.hash: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/wcb_top.func.sdc tools/tools.mk $(SLICE)/handoff.hash FORCE | $(SLICE)/handoff.done
 	$(update_hash)
 $(TOP)/synth.done: $(TOP)/synth.hash
 	$(call run_stage,$(TOP)/logs/0_synth,env RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SS_LIBS) $(MACRO_LIBS) $(VIEWS)/wcb_slice_SS.lib" \
@@ -229,6 +230,9 @@ check-selftest: $(SLICE)/global.done
 # Reset, SLVT and scan checks of the project, where present
 -include scripts/checks.mk
 
+# Testbench runs and throughput runs outside sign-off
+-include tb/tb.mk
+
 # Clock tree, routing, views and sign-off runs
 -include flow/backend.mk
 
@@ -237,7 +241,7 @@ check-selftest: $(SLICE)/global.done
 # ------------------------------------------------------------------------------
 
 SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 CI_OUT       := $(BUILD)/signoff/ci
 
 # Function checks of both levels, the slice's flow through global placement
@@ -245,18 +249,36 @@ CI_OUT       := $(BUILD)/signoff/ci
 # the four-state reset simulation.
 ci: ci-function ci-flow ci-early check-reset-x
 
-ci-function:
-	$(SIGNOFF) run signoff/wcb_top.toml --only lock,design,bench,coverage,mutants \
-	    --out $(CI_OUT)/wcb_top -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/wcb_slice.toml --only lock,design,bench,coverage,mutants \
-	    --out $(CI_OUT)/wcb_slice -j $(SIGNOFF_JOBS)
+# The two levels run side by side, each on half the jobs.
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
-# The slice is judged on its placed and stitched database, the top on its
-# synthesized netlist, which needs the slice's views.
-ci-early: $(SLICE)/global.done $(TOP)/synth.done
+ci-function:
+	@mkdir -p $(CI_OUT)
+	@$(SIGNOFF) run signoff/wcb_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/wcb_top \
+	    -j $$(( $(SIGNOFF_JOBS) / 2 )) > $(CI_OUT)/wcb_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/wcb_slice.toml --only $(CI_FUNCTION) --out $(CI_OUT)/wcb_slice \
+	    -j $$(( $(SIGNOFF_JOBS) / 2 )) > $(CI_OUT)/wcb_slice.log 2>&1 & slice=$$!; \
+	status=0; wait $$top || status=1; wait $$slice || status=1; \
+	cat $(CI_OUT)/wcb_top.log $(CI_OUT)/wcb_slice.log; exit $$status
+
+# The slice is judged on its placed and stitched database, the top on a
+# netlist synthesized against the placed slice's views, since CI does not
+# route the slice.
+CI_TOP := $(BUILD)/ci/wcb_top
+
+$(CI_TOP)/synth.hash: $(RTL_FILES) $(SYNTH_SCRIPT) constraints/wcb_top.func.sdc tools/tools.mk $(SLICE)/views.hash FORCE | $(SLICE)/views.done
+	$(update_hash)
+$(CI_TOP)/synth.done: $(CI_TOP)/synth.hash
+	$(call run_stage,$(CI_TOP)/logs/0_synth,env RTL_FILES="$(RTL_FILES)" \
+	    LIB_FILES="$(SS_LIBS) $(MACRO_LIBS) $(CURDIR)/$(SLICE)/views/wcb_slice_SS.lib" \
+	    LEF_FILES="$(CELL_LEFS) $(CURDIR)/$(SLICE)/views/wcb_slice.lef" SDC_FILE=constraints/wcb_top.func.sdc \
+	    BLACKBOXES="wcb_slice" $(SYNTH_RUN) wcb_top $(CI_TOP)/synth)
+	@touch $@
+
+ci-early: $(SLICE)/global.done $(CI_TOP)/synth.done
 	$(SIGNOFF) run signoff/wcb_slice.toml --early $(SLICE)/pnr/5_stitch.def \
 	    --out $(CI_OUT)/wcb_slice.early -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/wcb_top.toml --early $(TOP)/synth/synth.v \
+	$(SIGNOFF) run signoff/wcb_top.toml --early $(CI_TOP)/synth/synth.v -D slice_views=$(SLICE)/views \
 	    --out $(CI_OUT)/wcb_top.early -j $(SIGNOFF_JOBS)
 
 # ------------------------------------------------------------------------------

@@ -118,8 +118,8 @@ set report(script) slice_report.tcl
 
 # Clock wires are estimated on M5, where the tree runs, in place of the
 # platform's average of 51 ohm/um. The SRAM clock pins leave the tree while it
-# is built and join the nearest ungated leaf after it, because the tree builder
-# would otherwise balance them on a macro tree of their own.
+# is built and join the tree after it, because the tree builder would
+# otherwise balance them on a macro tree of their own.
 set cts(wire_layer)  M5
 set cts(buffers)     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L
@@ -131,27 +131,41 @@ set cts(max_skew)    40
 # Timing repair after the tree
 # ------------------------------------------------------------------------------
 
-# The hold margin covers the spread between estimated and extracted wires and
-# the 4 to 6 ps by which hold inside a block reads worse in flat timing. The
-# SRAM inputs ask about 50 ps of hold at every corner on their own.
+# The hold margin covers the spread between estimated and extracted wires on
+# the short scan and port paths. Wider margins pad thousands of scan hops.
+# Every input port is registered at its pin and its minimum delay counts from
+# the mean clock arrival, so each needs about 70 ps of hold delay at SS: the
+# cap on hold buffers is raised from 20% to 40% of the cells.
 set post_cts(setup_margin) 5
-set post_cts(hold_margin)  8
-set post_cts(hold_buffer)  BUFx2_ASAP7_75t_L
+set post_cts(hold_margin)  3
+set post_cts(hold_buffers) 40
+set post_cts(port_buffer)  BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-set route(signal_layers) M2-M6
-set route(clock_layers)  M4-M6
-set route(adjustment)    0.25
-set route(top_layer)     M6
+# The directory SRAM blocks M2 and M4 over its 84 um, so east-west wires
+# cross the middle of the slice on M6 alone. M6 has no pin access to keep
+# tracks for, and its reserve is 10% where the lower layers keep 25%.
+set route(signal_layers)    M2-M6
+set route(clock_layers)     M4-M6
+set route(adjustment)       0.25
+set route(layer_adjustment) {M6 0.10}
+# Hold on extracted wires keeps a wider margin, because sign-off read the
+# input ports' hold 4 ps worse than the router's own extraction.
+set route(hold_margin)      8
+set route(top_layer)        M6
 
 # ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
 
+# Fill comes in both flavours, because the placer keeps the implant of each
+# gap equal to that of its neighbours.
 set finish(fill) {
     DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
     DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+    DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }

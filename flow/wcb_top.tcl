@@ -161,9 +161,62 @@ set scan(sync_first)  {sync\.stage\[0\]}
 set report(script) top_report.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The trunk starts at the core_clk pin near the southwest corner and feeds the
+# eight slice clock pins, in the middle of each pin edge, and the spine flops.
+# The tree builder balances the slices by the insertion that their timing
+# views state. Trunk nets get double width and spacing, and only M6 and M7
+# (route(clock_layers)), because they run the length of the spine.
+set cts(wire_layer)  M7
+set cts(buffers)     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(detach)      {}
+set cts(gate)        ICG*
+set cts(max_skew)    40
+set cts(ndr)         {clock_trunk *2 *2}
+
+# ------------------------------------------------------------------------------
+# Timing repair after the tree
+# ------------------------------------------------------------------------------
+
+set post_cts(setup_margin) 5
+set post_cts(hold_margin)  3
+set post_cts(hold_buffers) 40
+set post_cts(port_buffer)  BUFx2_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-set route(signal_layers) M2-M7
-set route(clock_layers)  M4-M7
-set route(adjustment)    0.25
+set route(signal_layers)    M2-M7
+set route(clock_layers)     M6-M7
+set route(adjustment)       0.25
+set route(layer_adjustment) {}
+# Hold on extracted wires keeps a wider margin, because sign-off read the
+# input ports' hold 4 ps worse than the router's own extraction.
+set route(hold_margin)      8
+set route(top_layer)        M7
+set route(cut_script)       top_cuts.tcl
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+set finish(fill) {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+    DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# ------------------------------------------------------------------------------
+# Bumps
+# ------------------------------------------------------------------------------
+
+# Sign-off feeds the grid at the chip's bumps, not over its whole top straps.
+# Each rail has bumps on a 50 um grid with 16 um pads, over the M9 straps.
+set bump(pitch) 50.0
+set bump(pad)   16.0
+set bump(layer) M9

@@ -64,3 +64,21 @@ input_ns  = [0.0, 0.800]
 output_ns = [0.0, 0.800]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["put_hdr[42]", "put_hdr[43]", "put_hdr[44]", "put_hdr[45]", "put_hdr[46]", "put_hdr[47]",
+          "put_hdr[55]", "put_hdr[56]", "put_hdr[57]", "put_hdr[58]", "put_hdr[59]", "put_hdr[60]", "put_hdr[61]", "put_hdr[62]", "put_hdr[63]",
+          "rsp_data[62]", "rsp_data[63]", "rsp_data[64]", "rsp_data[65]", "rsp_data[66]", "rsp_data[67]", "rsp_data[68]", "rsp_data[69]", "rsp_data[70]", "rsp_data[71]", "rsp_data[72]", "rsp_data[73]", "rsp_data[74]", "rsp_data[75]", "rsp_data[76]", "rsp_data[77]", "rsp_data[78]", "rsp_data[79]", "rsp_data[80]", "rsp_data[81]", "rsp_data[82]", "rsp_data[83]", "rsp_data[84]", "rsp_data[85]", "rsp_data[86]", "rsp_data[87]", "rsp_data[88]", "rsp_data[89]", "rsp_data[90]", "rsp_data[91]", "rsp_data[92]", "rsp_data[93]", "rsp_data[94]", "rsp_data[95]"]
+reason = "put header bits outside the address, length and tag fields, and response bits [95:62], are zero by the Interface Definition, sections 3.2 and 3.3"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmp_data[0]", "cmp_data[1]", "cmp_data[2]",
+          "cmp_data[7]", "cmp_data[8]", "cmp_data[9]", "cmp_data[10]", "cmp_data[11]", "cmp_data[12]", "cmp_data[13]", "cmp_data[14]", "cmp_data[15]", "cmp_data[16]", "cmp_data[17]", "cmp_data[18]", "cmp_data[19]", "cmp_data[20]", "cmp_data[21]", "cmp_data[22]", "cmp_data[23]", "cmp_data[24]", "cmp_data[25]", "cmp_data[26]", "cmp_data[27]", "cmp_data[28]", "cmp_data[29]", "cmp_data[30]", "cmp_data[31]",
+          "in_hdr[59]", "in_hdr[60]", "in_hdr[61]", "in_hdr[62]", "in_hdr[63]"]
+reason = "the slice uses only the entry field cmp_data[6:3] of a completion, since the top steers it by cmp_data[2:0] and bits [31:7] are ignored, and ingress header bits above [58] are not defined (Interface Definition, sections 3.1 and 3.4)"

@@ -5,6 +5,10 @@
 include = "signoff/wcb_top.limits.toml"
 design  = "designs/wcb_top.json"
 
+# The slice's views: the routed hand-off views, or in CI the placed ones
+[vars]
+slice_views = "build/wcb_slice/handoff"
+
 [files]
 synth = "build/wcb_top/synth/synth.v"
 def   = "build/wcb_top/pnr/final.def"
@@ -34,10 +38,12 @@ model = ["macros/fakeram_256x128.v"]
 name  = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
+# The routed slice, with its hand-off views written one corner a session
 [[macro]]
 name = "wcb_slice"
-lef  = "build/wcb_slice/views/wcb_slice.lef"
-lib  = { slow = "build/wcb_slice/views/wcb_slice_SS.lib", typical = "build/wcb_slice/views/wcb_slice_TT.lib", fast = "build/wcb_slice/views/wcb_slice_FF.lib" }
+lef  = "$slice_views/wcb_slice.lef"
+gds  = "build/wcb_slice/pnr/final.gds"
+lib  = { SS = "$slice_views/wcb_slice_SS.lib", TT = "$slice_views/wcb_slice_TT.lib", FF = "$slice_views/wcb_slice_FF.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan

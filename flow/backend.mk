@@ -1,0 +1,137 @@
+# ==============================================================================
+# backend.mk  Clock tree, routing, GDS, hand-off views and sign-off runs
+# ==============================================================================
+
+# Included by the root Makefile after the placement rules, whose variables,
+# stamps and stage runner it uses.
+
+BACKEND_FILES := $(FLOW_FILES) flow/backend.tcl
+GDS_SCRIPT    := flow/stream_gds.py
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS      := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+SIGNOFF_JOBS  ?= 8
+
+# ------------------------------------------------------------------------------
+# Stages shared by both levels
+# ------------------------------------------------------------------------------
+
+# $(1) level folder, $(2) level name, $(3) environment, $(4) hash of the
+# placement, $(5) stamp of the placement, $(6) GDS files of its blocks
+define backend_rules
+
+$(1)/cts.hash: flow/clock_tree.tcl flow/post_cts.tcl flow/$(2).tcl $(BACKEND_FILES) \
+               $(4) FORCE | $(5)
+	$$(update_hash)
+$(1)/cts.done: $(1)/cts.hash
+	$$(call run_stage,$(1)/logs/10_cts,env $(3) $(PNR_RUN) flow/clock_tree.tcl)
+	$$(call run_stage,$(1)/logs/11_post_cts,env $(3) $(PNR_RUN) flow/post_cts.tcl)
+	@touch $$@
+
+$(1)/grt.hash: flow/route_global.tcl flow/top_cuts.tcl flow/$(2).tcl $(BACKEND_FILES) \
+                  $(1)/cts.hash FORCE | $(1)/cts.done
+	$$(update_hash)
+$(1)/grt.done: $(1)/grt.hash
+	$$(call run_stage,$(1)/logs/12_groute,env $(3) $(PNR_RUN) flow/route_global.tcl)
+	@touch $$@
+
+$(1)/route.hash: flow/route_detail.tcl flow/$(2).tcl $(BACKEND_FILES) $(1)/grt.hash FORCE | $(1)/grt.done
+	$$(update_hash)
+$(1)/route.done: $(1)/route.hash
+	$$(call run_stage,$(1)/logs/13_route,env $(3) $(PNR_RUN) flow/route_detail.tcl)
+	@touch $$@
+
+$(1)/final.hash: flow/finish.tcl flow/$(2).tcl $(BACKEND_FILES) $(1)/route.hash FORCE | $(1)/route.done
+	$$(update_hash)
+$(1)/final.done: $(1)/final.hash
+	$$(call run_stage,$(1)/logs/14_final,env $(3) $(PNR_RUN) flow/finish.tcl)
+	@touch $$@
+
+$(1)/gds.hash: $(GDS_SCRIPT) $(CELL_GDS) $(6) $(1)/final.hash FORCE | $(1)/final.done
+	$$(update_hash)
+$(1)/gds.done: $(1)/gds.hash
+	$$(call run_stage,$(1)/logs/15_gds,klayout -zz -r $(GDS_SCRIPT) -rd design=$(2) \
+	    -rd def=$(1)/pnr/final.def -rd out=$(1)/pnr/final.gds -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(CELL_LEFS) $(BLOCK_LEFS_$(2))" -rd gds="$(CELL_GDS) $(6)" -rd empty='^fakeram')
+	@touch $$@
+
+$(1)/handoff.hash: flow/handoff.tcl $(BACKEND_FILES) $(1)/gds.hash FORCE | $(1)/gds.done
+	$$(update_hash)
+$(1)/handoff.done: $(1)/handoff.hash
+	$$(call run_stage,$(1)/logs/16_handoff_SS,env $(3) VIEW_CORNER=SS $(PNR_RUN) flow/handoff.tcl)
+	$$(call run_stage,$(1)/logs/16_handoff_TT,env $(3) VIEW_CORNER=TT $(PNR_RUN) flow/handoff.tcl)
+	$$(call run_stage,$(1)/logs/16_handoff_FF,env $(3) VIEW_CORNER=FF $(PNR_RUN) flow/handoff.tcl)
+	@touch $$@
+
+doc/images/$(2)_routed.png: $(1)/final.done flow/picture.tcl
+	$$(call run_stage,$(1)/logs/17_picture,env QT_QPA_PLATFORM=offscreen DESIGN=$(2) \
+	    DEF_FILE=$(1)/pnr/final.def LEF_FILES="$(CELL_LEFS) $(BLOCK_LEFS_$(2))" IMAGE=$$@ \
+	    openroad -no_splash -exit flow/picture.tcl)
+
+endef
+
+BLOCK_LEFS_wcb_slice :=
+BLOCK_LEFS_wcb_top   := $(VIEWS)/wcb_slice.lef
+
+$(eval $(call backend_rules,$(SLICE),wcb_slice,$(SLICE_ENV),$(SLICE)/report.hash,$(SLICE)/report.done,))
+$(eval $(call backend_rules,$(TOP),wcb_top,$(TOP_ENV),$(TOP)/report.hash,$(TOP)/report.done,$(SLICE)/pnr/final.gds))
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+slice-cts:          $(SLICE)/cts.done
+slice-route-global: $(SLICE)/grt.done
+slice-route:        $(SLICE)/route.done
+slice-final:        $(SLICE)/final.done
+slice-gds:          $(SLICE)/gds.done
+slice-handoff:      $(SLICE)/handoff.done
+slice-picture:      doc/images/wcb_slice_routed.png
+
+top-cts:            $(TOP)/cts.done
+top-route-global:   $(TOP)/grt.done
+top-route:          $(TOP)/route.done
+top-final:          $(TOP)/final.done
+top-gds:            $(TOP)/gds.done
+top-handoff:        $(TOP)/handoff.done
+top-picture:        doc/images/wcb_top_routed.png
+
+cts:      slice-cts top-cts
+route:    slice-route top-route
+gds:      slice-gds top-gds
+handoff:  slice-handoff top-handoff
+pictures: slice-picture top-picture
+
+# ------------------------------------------------------------------------------
+# Bumps
+# ------------------------------------------------------------------------------
+
+# Feed points of the top's supply bumps for the [power] table of its sign-off
+# configuration. The table is pasted from this file whenever the die or the
+# M9 straps move.
+$(TOP)/reports/bump_sources.toml: $(TOP)/final.done flow/bump_sources.tcl flow/wcb_top.tcl
+	$(call run_stage,$(TOP)/logs/18_bumps,env $(TOP_ENV) $(PNR_RUN) flow/bump_sources.tcl)
+
+top-bumps: $(TOP)/reports/bump_sources.toml
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# One whole run a level, the slice first, since the top's run reads the
+# slice's verdict. Each run writes its own log beside its report.
+signoff-slice: $(SLICE)/gds.done
+	@mkdir -p build/signoff
+	signoff run signoff/wcb_slice.toml -j $(SIGNOFF_JOBS) > build/signoff/wcb_slice.log 2>&1; \
+	    status=$$?; tail -3 build/signoff/wcb_slice.log; exit $$status
+
+signoff-top: $(TOP)/gds.done $(SLICE)/handoff.done
+	@mkdir -p build/signoff
+	signoff run signoff/wcb_top.toml -j $(SIGNOFF_JOBS) > build/signoff/wcb_top.log 2>&1; \
+	    status=$$?; tail -3 build/signoff/wcb_top.log; exit $$status
+
+signoff-levels: signoff-slice
+	$(MAKE) --no-print-directory signoff-top
+
+.PHONY: slice-cts slice-route-global slice-route slice-final slice-gds slice-handoff slice-picture \
+        top-cts top-route-global top-route top-final top-gds top-handoff top-picture \
+        cts route gds handoff pictures top-bumps signoff-slice signoff-top signoff-levels
