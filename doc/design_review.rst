@@ -117,7 +117,7 @@ Covering test or run                     Result
 =======================================  ============================================
 Bench runs on the RTL (all ten)          Pass in the sign-off bench and in the
                                          four-state simulator, commit f39f932
-``make throughput``                      See ``runs/throughput.rst``
+``make throughput``                      Pass, run 4 (``runs/throughput.rst``)
 ``make model``                           Both models pass with the two fixes of the
                                          protocol model document, commit a9e35e5
 First synthesis count (DR-10)            ``runs/first_synthesis.rst``

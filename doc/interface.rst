@@ -232,7 +232,7 @@ Message and state                   Outcome
 4.3 Combining and puts
 ----------------------
 
-Each slice has ``COMBINE_GROUPS`` combining groups (32 in this build), each
+Each slice has ``COMBINE_GROUPS`` combining groups (24 in this build), each
 holding up to four lines of one aligned 256-byte block. A line that arrives
 for a block with an open group joins it, and otherwise opens a new group. A
 group drains when all four lines are present, when no line has joined it for

@@ -16,5 +16,6 @@ Run  Level       Stage reached    WNS     TNS    Hold    Overflow  DRC    Area  
 1    wcb_top     synthesis        n/a     n/a    n/a     n/a       n/a    4,150   1d75012
 2    wcb_slice   placement        +46.2   0      -17.1   n/a       n/a    7,763   5d80db7
 2    wcb_top     global route     +21.6   0      -3.0    440       n/a    6,211   5d80db7
-3    wcb_top     RTL simulation   n/a     n/a    n/a     n/a       n/a    n/a     f39f932
+3    wcb_slice   sign-off         +8.0    0      -5.4    9         0      9,186   5c8de28
+4    wcb_top     RTL simulation   n/a     n/a    n/a     n/a       n/a    n/a     f39f932
 ===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==========================
-Run 3: Throughput runs
+Run 4: Throughput runs
 ==========================
 
 1. Run
