@@ -153,8 +153,11 @@ set route(clock_layers)     M4-M6
 set route(adjustment)       0.25
 set route(layer_adjustment) {M6 0.10}
 # Hold on extracted wires keeps a wider margin, because sign-off read the
-# input ports' hold 4 ps worse than the router's own extraction.
+# input ports' hold up to 4 ps worse than the router's own extraction. Port
+# inputs are registered at the pin, so their setup and hold windows are a few
+# ps wide, and the setup margin there gives way to hold.
 set route(hold_margin)      8
+set route(setup_margin)     2
 set route(top_layer)        M6
 
 # ------------------------------------------------------------------------------
