@@ -23,7 +23,7 @@ proc strap_centres {net_name layer} {
     set centres {}
     foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[[$box getTechLayer] getName] ne $layer} continue
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
             set dbu [[ord::get_db_block] getDbUnitsPerMicron]
             lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                 [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]

@@ -167,11 +167,12 @@ set report(script) top_report.tcl
 # The trunk starts at the core_clk pin near the southwest corner and feeds the
 # eight slice clock pins, in the middle of each pin edge, and the spine flops.
 # The tree builder balances the slices by the insertion that their timing
-# views state. Trunk nets get double width and spacing, and only M6 and M7
-# (route(clock_layers)), because they run the length of the spine.
+# views state. The farthest slice pin lies about 900 um of wire from the
+# clock pin, so the trunk takes BUFx16f and BUFx24 cells as well. Trunk nets
+# get double width and spacing, and only M6 and M7 (route(clock_layers)).
 set cts(wire_layer)  M7
-set cts(buffers)     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(buffers)     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts(root_buffer) BUFx24_ASAP7_75t_L
 set cts(detach)      {}
 set cts(gate)        ICG*
 set cts(max_skew)    40
@@ -195,11 +196,12 @@ set route(clock_layers)     M6-M7
 set route(adjustment)       0.25
 set route(layer_adjustment) {}
 # Hold on extracted wires keeps a wider margin, because sign-off read the
-# input ports' hold up to 4 ps worse than the router's own extraction. Port
-# inputs are registered at the pin, so their setup and hold windows are a few
-# ps wide, and the setup margin there gives way to hold.
+# slice inputs' hold up to 4 ps worse than the router's own extraction.
+# Sign-off read the long spine paths from slice to merge register 25 to 32 ps
+# worse than the router did, through their twenty-odd repeaters, so setup
+# keeps 45 ps in hand.
 set route(hold_margin)      8
-set route(setup_margin)     2
+set route(setup_margin)     45
 set route(top_layer)        M7
 set route(cut_script)       top_cuts.tcl
 

@@ -18,4 +18,8 @@ Run  Level       Stage reached    WNS     TNS    Hold    Overflow  DRC    Area  
 2    wcb_top     global route     +21.6   0      -3.0    440       n/a    6,211   5d80db7
 3    wcb_slice   sign-off         +8.0    0      -5.4    9         0      9,186   5c8de28
 4    wcb_top     RTL simulation   n/a     n/a    n/a     n/a       n/a    n/a     f39f932
+5    wcb_slice   sign-off         +3.6    0      +0.4    9         0      9,217   d4a3bd6
+6    wcb_top     slack sign-off   -22.0   -93    +0.3    3,605     0      9,659   d4a3bd6
+7    wcb_top     slack sign-off   -0.2    -0.2   +0.3    3,605     0      9,659   d4a3bd6
+8    wcb_top     slack sign-off   +23.0   0      +0.2    3,605     0      9,672   d4a3bd6
 ===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======

@@ -110,3 +110,38 @@ equivalence, RTL, crossings, clocks, the bench, gate simulation and IR drop
 (0.44% against 1%). It failed slack (above), structure (section 4),
 electrical (``put_grant``), mutants (25 of 30 caught, 83.3% against 85%,
 which is the testbench's) and record (no ``runs/signoff.csv`` yet).
+
+6. Second whole run (run 5)
+===========================
+
+The layout with both fixes was run whole again with ``signoff run
+signoff/wcb_slice.toml -j 8`` (38 minutes, 6.6 GB at most in one process).
+It ends ``SIGNOFF OPEN``: 26 checks pass, and mutants and record stay open
+as listed in ``signoff/pending``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 296 s
+   figures: ... cell_area_um2=9216.9 wire_length_um=5.367e+05 power_mw=47.07 period_ns=1
+            setup_slack_ns=0.003571 hold_slack_ns=0.000354 ...
+   SIGNOFF OPEN wcb_slice (not signed off): 26 passed; open: mutants, record
+
+The figures of the second run are given below against their targets.
+
+=====================================  ==========  ===================
+Figure                                 Measured    Target
+=====================================  ==========  ===================
+Setup slack, worst mode and corner     +3.6 ps     0
+Hold slack, worst mode and corner      +0.4 ps     0
+Mean register arrival at SS            272 ps      220 ps (plan share)
+Port register skew at SS               30.6 ps     50 ps
+Clock pin slew at TT                   31.4 ps     60 ps
+Static IR drop, VDD and VSS            0.35%       1%
+Power at TT on the workload            47.1 mW     none
+Router violations                      0           0
+=====================================  ==========  ===================
+
+Both slacks are thin. The setup and hold windows of the port input paths are
+only a few ps wide at the worst ends, so a later change at the slice's edge
+needs a new sign-off run before the top is rebuilt on it.
+
