@@ -32,9 +32,13 @@ puts "Detached [llength $detached] SRAM clock pins"
 
 set_wire_rc -clock -layer $cts(wire_layer)
 
+# The tree may take SLVT buffers that the repairs may not.
+unset_dont_use [concat $cts(buffers) $cts(root_buffer)]
 set cts_options [list -buf_list $cts(buffers) -root_buf $cts(root_buffer)]
+if {[info exists cts(options)]} { lappend cts_options {*}$cts(options) }
 run_hook clock_tree
 clock_tree_synthesis {*}$cts_options
+set_dont_use $cells(dont_use)
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins one level above the nearest ungated leaf

@@ -121,11 +121,12 @@ set report(script) slice_report.tcl
 # is built and join the tree after it, because the tree builder would
 # otherwise balance them on a macro tree of their own.
 set cts(wire_layer)  M5
-set cts(buffers)     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(buffers)     {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts(root_buffer) BUFx24_ASAP7_75t_SL
 set cts(detach)      {fakeram* clk}
 set cts(gate)        ICG*
 set cts(max_skew)    40
+set cts(options)     {}
 
 # ------------------------------------------------------------------------------
 # Timing repair after the tree

@@ -171,8 +171,8 @@ set report(script) top_report.tcl
 # clock pin, so the trunk takes BUFx16f and BUFx24 cells as well. Trunk nets
 # get double width and spacing, and only M6 and M7 (route(clock_layers)).
 set cts(wire_layer)  M7
-set cts(buffers)     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set cts(root_buffer) BUFx24_ASAP7_75t_L
+set cts(buffers)     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts(root_buffer) BUFx24_ASAP7_75t_SL
 set cts(detach)      {}
 set cts(gate)        ICG*
 set cts(max_skew)    40
