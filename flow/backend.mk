@@ -69,6 +69,9 @@ doc/images/$(2)_routed.png: $(1)/final.done flow/picture.tcl
 
 endef
 
+# The slice's GDS is merged into the top's, so a clean build makes it first.
+$(SLICE)/pnr/final.gds: $(SLICE)/gds.done ;
+
 BLOCK_LEFS_wcb_slice :=
 BLOCK_LEFS_wcb_top   := $(VIEWS)/wcb_slice.lef
 
