@@ -21,11 +21,12 @@ CHECK_MACROS  := macros/fakeram_256x128.v macros/fakeram7_64x256.v
 
 # The kit has Verilog models for the R flavour only, so the L and SL cells
 # get models written from their slow Liberty files. The clock gate has only a
-# state table there and comes from tb/ICGx1_ASAP7_75t_L.sv instead.
+# state table there and comes from tb/ICGx1_ASAP7_75t_L.sv instead, with its
+# larger sizes in scripts/clock_gates.sv.
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_LIBS  := $(foreach family,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT, \
                  $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
-GATE_MODELS := $(CELL_MODELS) tb/ICGx1_ASAP7_75t_L.sv $(CHECK_MACROS)
+GATE_MODELS := $(CELL_MODELS) tb/ICGx1_ASAP7_75t_L.sv scripts/clock_gates.sv $(CHECK_MACROS)
 
 $(CELL_MODELS): $(CHECK_LIBS)
 	@test $(words $(CHECK_LIBS)) -eq 10 || { echo "expected 10 Liberty files in $(CHECK_LIB_DIR), found $(words $(CHECK_LIBS))"; exit 1; }
