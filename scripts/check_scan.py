@@ -13,7 +13,8 @@ import sys
 import time
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^(){}\s]*)\s*\)")
+BUS_PIN = re.compile(r"\.(\w+)\s*\(\s*\{(.*?)\}\s*\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^;\s]+)\s*;", re.M)
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
@@ -64,6 +65,13 @@ class Netlist:
             if master in KEYWORDS:
                 continue
             pins = {pin: plain(net) for pin, net in PIN.findall(match.group(3)) if net}
+            # A block's bus pin is written as a concatenation, most significant
+            # bit first.
+            for pin, nets in BUS_PIN.findall(match.group(3)):
+                bits = [net.strip() for net in nets.split(",")]
+                for index, net in enumerate(bits):
+                    if net:
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = plain(net)
             self.cells[name] = master
             self.pins[name] = pins
             self.spans[name] = match.span()
@@ -104,8 +112,9 @@ def is_inverter(netlist, name):
 # Chain tracing
 # ------------------------------------------------------------------------------
 
-def next_stage(netlist, net, scan_out):
-    """Scan inputs and the scan output reached from a net through buffers."""
+def next_stage(netlist, net, scan_out, blocks):
+    """Scan inputs, block chain inputs and the scan output reached from a net
+    through buffers."""
     found = []
     seen = set()
     pending = [(net, 0)]
@@ -119,35 +128,74 @@ def next_stage(netlist, net, scan_out):
         for name, pin in netlist.loads.get(netlist.find(current), []):
             if pin == "SI" and is_scan_flop(netlist, name):
                 found.append(("flop", name, inversions))
+            elif netlist.cells[name] in blocks and pin.startswith("scan_in["):
+                found.append(("block", f"{name}/{pin}", inversions))
             elif pin == "A" and is_buffer(netlist, name):
                 pending.append((netlist.pins[name]["Y"], inversions + is_inverter(netlist, name)))
     return found
 
 
-# A chain runs from its scan input through scan flops (SI to QN) and through
+# A chain runs from its scan input through scan flops (SI to QN), through
+# the chains of hardened blocks (scan_in[k] to scan_out[k]) and through
 # buffers and inverters, whose count of inversions gives the output polarity.
-def trace_chain(netlist, index, limit):
+# A block chain counts with the length and polarity traced in its own netlist.
+def trace_chain(netlist, index, limit, blocks=None):
+    blocks = blocks or {}
     scan_in = f"scan_in[{index}]"
     scan_out = f"scan_out[{index}]"
     net = scan_in
-    flops = []
+    units = []
+    length = 0
     inversions = 0
     while True:
-        found = next_stage(netlist, net, scan_out)
+        found = next_stage(netlist, net, scan_out, blocks)
         if len(found) != 1:
-            where = f"after {flops[-1]}" if flops else f"from {scan_in}"
+            where = f"after {units[-1]}" if units else f"from {scan_in}"
             names = ", ".join(name or scan_out for kind, name, _ in found[:4]) or "nothing"
             raise CheckError(f"{where}: {len(found)} scan loads ({names})")
         kind, name, extra = found[0]
         inversions += extra
         if kind == "out":
-            return flops, inversions % 2
-        flops.append(name)
-        if len(flops) > limit:
+            return units, inversions % 2, length
+        units.append(name)
+        if kind == "block":
+            instance, pin = name.rsplit("/", 1)
+            chain = int(pin[len("scan_in["):-1])
+            block_length, block_inversion = blocks[netlist.cells[instance]][chain]
+            length += block_length
+            inversions += block_inversion
+            net = netlist.pins[instance].get(f"scan_out[{chain}]")
+            if net is None:
+                raise CheckError(f"{instance} has no connection on scan_out[{chain}]")
+        else:
+            length += 1
+            # The scan flop's QN is the complement of the bit it holds.
+            inversions += 1
+            net = netlist.pins[name]["QN"]
+        if length > limit:
             raise CheckError(f"more than {limit} flops, the chain loops")
-        # The scan flop's QN is the complement of the bit it holds.
-        inversions += 1
-        net = netlist.pins[name]["QN"]
+
+
+# Chains of a hardened block, by chain index: length and output polarity
+def trace_block(netlist, listing, failures):
+    width = netlist.ports.get("scan_in", (None, 0))[1]
+    if width == 0 or netlist.ports.get("scan_out", (None, 0))[1] != width:
+        raise CheckError(f"block {netlist.module} has no matching scan_in and scan_out ports")
+    chains = {}
+    on_chains = set()
+    for index in range(width):
+        units, invert, length = trace_chain(netlist, index, 10 ** 6)
+        on_chains.update(units)
+        chains[index] = (length, invert)
+        if listing and (index not in listing or listing[index]["length"] != length):
+            failures.append(f"block {netlist.module} chain {index}: traced {length} flops, "
+                            f"listed {listing[index]['length'] if index in listing else 'none'}")
+        print(f"block {netlist.module} chain {index}: traced {length} flops, output "
+              f"{'inverted' if invert else 'true'}")
+    left_out = [name for name in netlist.cells if is_scan_flop(netlist, name) and name not in on_chains]
+    if left_out:
+        failures.append(f"block {netlist.module}: {len(left_out)} scan flops on no chain, such as {left_out[0]}")
+    return chains
 
 
 def read_chains(path):
@@ -173,8 +221,9 @@ def read_chains(path):
 # Testbench
 # ------------------------------------------------------------------------------
 
-def write_testbench(path, module, lengths, inverts, cycles):
+def write_testbench(path, module, clocks, lengths, inverts, cycles):
     count = len(lengths)
+    clock_pins = "".join(f"        .{clock:<8} (clk),\n" for clock in clocks)
     length_list = ", ".join(str(length) for length in lengths)
     invert_list = ", ".join(str(int(invert)) for invert in inverts)
     text = f"""`timescale 1ns/1ps
@@ -194,9 +243,9 @@ module scan_shift_check;
 
     // Functional inputs are left open, so a chain that depends on them
     // shows unknowns.
+    // Every clock of the netlist gets the shift clock.
     {module} u_dut (
-        .core_clk (clk),
-        .scan_en  (1'b1),
+{clock_pins}        .scan_en  (1'b1),
         .scan_in  (scan_in),
         .scan_out (scan_out)
     );
@@ -291,6 +340,10 @@ def main():
     source.add_argument("--database", help="placed database, written out as Verilog first")
     parser.add_argument("--pnr-run", help="command that runs a layout Tcl script, for --database")
     parser.add_argument("--chains", required=True, help="chain listing of the scan stitching")
+    parser.add_argument("--block", help="routed netlist of the hardened block that the netlist instantiates")
+    parser.add_argument("--block-chains", help="chain listing of the block, checked against its netlist")
+    parser.add_argument("--clocks", nargs="+", default=["core_clk", "reg_clk"],
+                        help="clock ports, each driven by the shift clock where present")
     parser.add_argument("--models", required=True, nargs="+", help="cell and macro models")
     parser.add_argument("--sim", required=True, help="simulator command: WORK_DIR TOP FILE...")
     parser.add_argument("--work", required=True)
@@ -313,11 +366,21 @@ def main():
         width = netlist.ports.get("scan_in", (None, 0))[1]
         if width != len(chains) or netlist.ports.get("scan_out", (None, 0))[1] != width:
             raise CheckError(f"{len(chains)} chains listed, scan ports {width} wide")
+        print(f"Netlist: {path} ({netlist.module}, {len(netlist.cells):,} cells)")
+        print(f"Chains:  {args.chains}")
+
+        blocks = {}
+        block_files = []
+        if args.block:
+            block = Netlist(args.block)
+            print(f"Block:   {args.block} ({block.module}, {len(block.cells):,} cells)")
+            listing = read_chains(args.block_chains) if args.block_chains else None
+            blocks[block.module] = trace_block(block, listing, failures)
+            block_files.append(args.block)
     except CheckError as error:
         print(f"SCAN FAIL: {error}")
         return 1
-    print(f"Netlist: {path} ({netlist.module}, {len(netlist.cells):,} cells)")
-    print(f"Chains:  {args.chains}")
+    copies = [name for name in netlist.cells if netlist.cells[name] in blocks]
 
     lengths = []
     inverts = []
@@ -326,15 +389,15 @@ def main():
     for index in sorted(chains):
         listed = chains[index]["length"]
         try:
-            flops, invert = trace_chain(netlist, index, 4 * listed + 100)
-            traced = len(flops)
-            on_chains.update(flops)
+            units, invert, traced = trace_chain(netlist, index, 4 * listed + 100, blocks)
+            on_chains.update(units)
             if traced != listed:
                 failures.append(f"chain {index}: traced {traced} flops, listed {listed}")
-            elif flops[0] != chains[index]["first"] or flops[-1] != chains[index]["last"]:
-                failures.append(f"chain {index}: ends {flops[0]} .. {flops[-1]} differ from the listing")
+            elif units[0] != chains[index]["first"] or units[-1] != chains[index]["last"]:
+                failures.append(f"chain {index}: ends {units[0]} .. {units[-1]} differ from the listing")
+            block_units = sum(1 for unit in units if "/" in unit)
             print(f"chain {index}: traced {traced} flops, listed {listed}, output "
-                  f"{'inverted' if invert else 'true'}")
+                  f"{'inverted' if invert else 'true'}" + (f", {block_units} block chains" if block_units else ""))
         except CheckError as error:
             # The simulation still runs, on the listed length, and the
             # polarity that a chain of plain scan flops would have.
@@ -349,8 +412,15 @@ def main():
     scan_flops = [name for name in netlist.cells if is_scan_flop(netlist, name)]
     plain_flops = [name for name in netlist.cells if netlist.cells[name].startswith(("DFF", "DHL", "DLL"))]
     left_out = [name for name in scan_flops if name not in on_chains]
-    print(f"Flops:   {len(scan_flops):,} scan flops, {len(on_chains):,} of them on traced chains, "
+    print(f"Flops:   {len(scan_flops):,} scan flops, {len(on_chains & set(scan_flops)):,} of them on traced chains, "
           f"{len(plain_flops)} plain flops or latches")
+    if blocks:
+        block_chains = {f"{name}/scan_in[{index}]" for name in copies for index in blocks[netlist.cells[name]]}
+        print(f"Blocks:  {len(copies)} copies, {len(block_chains & on_chains)} of {len(block_chains)} "
+              f"block chains on traced chains")
+        if all_traced and block_chains - on_chains:
+            failures.append(f"{len(block_chains - on_chains)} block chains on no chain, "
+                            f"such as {sorted(block_chains - on_chains)[0]}")
     if plain_flops:
         failures.append(f"{len(plain_flops)} flops or latches without scan, such as {plain_flops[0]}")
     if left_out and all_traced:
@@ -359,9 +429,11 @@ def main():
     # Shift simulation
     cycles = max(lengths) + SETTLED_EXTRA_CYCLES
     bench = os.path.join(args.work, "scan_shift_check.sv")
-    write_testbench(bench, netlist.module, lengths, inverts, cycles)
+    clocks = [clock for clock in args.clocks if netlist.ports.get(clock, ("output",))[0] == "input"]
+    write_testbench(bench, netlist.module, clocks, lengths, inverts, cycles)
     log = os.path.join(args.work, "simulation.log")
-    command = args.sim.split() + [os.path.join(args.work, "sim"), "scan_shift_check", bench, path] + args.models
+    command = (args.sim.split() + [os.path.join(args.work, "sim"), "scan_shift_check", bench, path]
+               + block_files + args.models)
     with open(log, "w") as handle:
         try:
             status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT, timeout=SIMULATION_TIMEOUT_S)

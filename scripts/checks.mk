@@ -15,6 +15,12 @@ CHECK_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_MACROS  := macros/fakeram_256x128.v macros/fakeram7_64x256.v
 
+# The checks of routed levels read the build folder named here, and write
+# only under CHECKS_DIR, so that another build can be judged in place.
+CHECK_BUILD ?= build
+CHECK_SLICE  = $(CHECK_BUILD)/wcb_slice
+CHECK_TOP    = $(CHECK_BUILD)/wcb_top
+
 # ------------------------------------------------------------------------------
 # Cell models from Liberty
 # ------------------------------------------------------------------------------
@@ -71,8 +77,8 @@ check-reset-x-gates: $(CELL_MODELS)
 # SLVT share
 # ------------------------------------------------------------------------------
 
-SLVT_SLICE_DEF ?= $(firstword $(wildcard build/wcb_slice/pnr/final.def build/wcb_slice/pnr/7_place.def))
-SLVT_TOP_DEF   ?= $(firstword $(wildcard build/wcb_top/pnr/final.def build/wcb_top/pnr/7_place.def))
+SLVT_SLICE_DEF ?= $(firstword $(wildcard $(CHECK_SLICE)/pnr/final.def $(CHECK_SLICE)/pnr/7_place.def))
+SLVT_TOP_DEF   ?= $(firstword $(wildcard $(CHECK_TOP)/pnr/final.def $(CHECK_TOP)/pnr/7_place.def))
 
 check-slvt:
 	@test -n "$(SLVT_SLICE_DEF)" -a -n "$(SLVT_TOP_DEF)" || { echo "SLVT FAIL: no placed DEF of both levels"; exit 1; }
@@ -82,16 +88,28 @@ check-slvt:
 # Scan shift simulation
 # ------------------------------------------------------------------------------
 
-SCAN_DATABASE ?= $(firstword $(wildcard build/wcb_slice/pnr/final.odb build/wcb_slice/pnr/7_place.odb))
-SCAN_CHAINS   := build/wcb_slice/reports/scan_chains.txt
+# The routed slice is judged from its final database, and the top from its
+# final netlist with the routed slice's netlist under every copy, so that each
+# top chain shifts through the slice chains that it strings.
+SCAN_DATABASE     ?= $(CHECK_SLICE)/pnr/final.odb
+SCAN_CHAINS       ?= $(CHECK_SLICE)/reports/scan_chains.txt
+SCAN_TOP_NETLIST  ?= $(CHECK_TOP)/pnr/final.v
+SCAN_TOP_CHAINS   ?= $(CHECK_TOP)/reports/scan_chains.txt
+SCAN_BLOCK        ?= $(CHECK_SLICE)/pnr/final.v
 
 # The netlist is written from the database by the router, on 4 threads.
-check-scan check-scan-case: THREADS = 4
+check-scan-slice check-scan-case: THREADS = 4
 
-check-scan: $(CELL_MODELS)
-	@test -n "$(SCAN_DATABASE)" || { echo "SCAN FAIL: no placed database of the slice"; exit 1; }
+check-scan-slice: $(CELL_MODELS)
 	python3 scripts/check_scan.py --database $(SCAN_DATABASE) --pnr-run "$(PNR_RUN)" \
-		--chains $(SCAN_CHAINS) --models $(GATE_MODELS) --sim "$(SIM_CHECK)" --work $(CHECKS_DIR)/scan
+		--chains $(SCAN_CHAINS) --models $(GATE_MODELS) --sim "$(SIM_CHECK)" --work $(CHECKS_DIR)/scan_slice
+
+check-scan-top: $(CELL_MODELS)
+	python3 scripts/check_scan.py --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
+		--block $(SCAN_BLOCK) --block-chains $(SCAN_CHAINS) \
+		--models $(GATE_MODELS) --sim "$(SIM_CHECK)" --work $(CHECKS_DIR)/scan_top
+
+check-scan: check-scan-slice check-scan-top
 
 # ------------------------------------------------------------------------------
 # Bad inputs
@@ -132,7 +150,7 @@ check-slvt-case:
 	fi
 
 check-scan-case: $(CELL_MODELS)
-	@test -n "$(SCAN_DATABASE)" || { echo "CASE WRONG: no placed database of the slice"; exit 1; }
+	@test -f "$(SCAN_DATABASE)" || { echo "CASE WRONG: no routed database of the slice"; exit 1; }
 	@python3 tests/cases/scan_skip_flop.py --database $(SCAN_DATABASE) --pnr-run "$(PNR_RUN)" \
 		--out $(CHECKS_DIR)/scan_case/broken.v
 	@if python3 scripts/check_scan.py --netlist $(CHECKS_DIR)/scan_case/broken.v --chains $(SCAN_CHAINS) \
@@ -146,7 +164,22 @@ check-scan-case: $(CELL_MODELS)
 		cat $(CHECKS_DIR)/scan_case/check.log; echo "CASE WRONG: the scan check failed for another reason"; exit 1; \
 	fi
 
-check-cases: check-reset-x-case check-slvt-case check-scan-case
+check-scan-top-case: $(CELL_MODELS)
+	@rm -rf $(CHECKS_DIR)/scan_top_case
+	@python3 tests/cases/scan_skip_flop.py --netlist $(SCAN_TOP_NETLIST) --block $(SCAN_BLOCK) \
+		--chain 0 --position 1000 --out $(CHECKS_DIR)/scan_top_case/broken.v
+	@if python3 scripts/check_scan.py --netlist $(CHECKS_DIR)/scan_top_case/broken.v --chains $(SCAN_TOP_CHAINS) \
+			--block $(SCAN_BLOCK) --block-chains $(SCAN_CHAINS) --models $(GATE_MODELS) --sim "$(SIM_CHECK)" \
+			--work $(CHECKS_DIR)/scan_top_case > $(CHECKS_DIR)/scan_top_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/scan_top_case/check.log; echo "CASE WRONG: the top scan check passed"; exit 1; \
+	elif grep -Eq '^ +0 .* FAIL$$' $(CHECKS_DIR)/scan_top_case/check.log; then \
+		grep -E '^( +[0-9]|fault|SCAN)' $(CHECKS_DIR)/scan_top_case/check.log; \
+		echo "CASE OK: the top scan simulation fails chain 0"; \
+	else \
+		cat $(CHECKS_DIR)/scan_top_case/check.log; echo "CASE WRONG: the top scan check failed for another reason"; exit 1; \
+	fi
 
-.PHONY: check-reset-x check-reset-x-gates check-slvt check-scan \
-        check-reset-x-case check-slvt-case check-scan-case check-cases
+check-cases: check-reset-x-case check-slvt-case check-scan-case check-scan-top-case
+
+.PHONY: check-reset-x check-reset-x-gates check-slvt check-scan check-scan-slice check-scan-top \
+        check-reset-x-case check-slvt-case check-scan-case check-scan-top-case check-cases
