@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk  Reset, SLVT and scan checks of the project
+# checks.mk  Reset, SLVT, scan and flat timing checks
 # ==============================================================================
 
 ifndef SIM
@@ -112,6 +112,36 @@ check-scan-top: $(CELL_MODELS)
 check-scan: check-scan-slice check-scan-top
 
 # ------------------------------------------------------------------------------
+# Flat timing of both levels
+# ------------------------------------------------------------------------------
+
+# Both routed netlists are linked as one design, with each level's own
+# parasitics, one corner a session, on 4 threads.
+FLAT_DIR        ?= $(CHECKS_DIR)/flat
+FLAT_MODES      ?= func shift
+FLAT_CORNERS    ?= SS FF
+FLAT_BLOCK_SPEF ?= $(CHECK_SLICE)/pnr/final.spef
+FLAT_EXTRA      ?=
+FLAT_RUN = python3 scripts/check_flat.py --pnr-run "$(PNR_RUN)" --script scripts/flat_timing.tcl \
+           --top-netlist $(CHECK_TOP)/pnr/final.v --top-spef $(CHECK_TOP)/pnr/final.spef \
+           --block-netlist $(CHECK_SLICE)/pnr/final.v --block-spef $(FLAT_BLOCK_SPEF) \
+           --corners $(FLAT_CORNERS) $(if $(FLAT_EXTRA),--extra $(FLAT_EXTRA))
+
+check-flat-timing check-insertion check-flat-timing-case check-insertion-case: THREADS = 4
+
+check-flat-timing:
+	$(FLAT_RUN) --check timing --modes $(FLAT_MODES) --work $(FLAT_DIR)/timing
+
+# Limits of the specification, section 8.1, over the core_clk registers and
+# SRAMs of both levels
+INSERTION_LIMIT_PS ?= 600
+SKEW_LIMIT_PS      ?= 100
+
+check-insertion:
+	$(FLAT_RUN) --check insertion --clock core_clk \
+		--insertion-limit $(INSERTION_LIMIT_PS) --skew-limit $(SKEW_LIMIT_PS) --work $(FLAT_DIR)/insertion
+
+# ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 
@@ -179,7 +209,46 @@ check-scan-top-case: $(CELL_MODELS)
 		cat $(CHECKS_DIR)/scan_top_case/check.log; echo "CASE WRONG: the top scan check failed for another reason"; exit 1; \
 	fi
 
-check-cases: check-reset-x-case check-slvt-case check-scan-case check-scan-top-case
+# The heavy net must show on the worst setup path, which shows that the
+# block's parasitics are read at the path of each copy.
+check-flat-timing-case:
+	@rm -rf $(CHECKS_DIR)/flat_case
+	@mkdir -p $(CHECKS_DIR)/flat_case
+	@python3 tests/cases/flat_heavy_net.py --spef $(CHECK_SLICE)/pnr/final.spef \
+		--out $(CHECKS_DIR)/flat_case/wcb_slice.spef > $(CHECKS_DIR)/flat_case/case.log
+	@cat $(CHECKS_DIR)/flat_case/case.log
+	@net=$$(sed -n 's/^Net \([^:]*\):.*/\1/p' $(CHECKS_DIR)/flat_case/case.log); \
+	if $(CHECK_MAKE) check-flat-timing FLAT_BLOCK_SPEF=$(CHECKS_DIR)/flat_case/wcb_slice.spef \
+			FLAT_MODES=func FLAT_CORNERS=SS FLAT_DIR=$(CHECKS_DIR)/flat_case \
+			> $(CHECKS_DIR)/flat_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/flat_case/check.log; echo "CASE WRONG: the flat timing check passed"; exit 1; \
+	elif grep -q '^fault: func_SS: setup slack -' $(CHECKS_DIR)/flat_case/check.log && \
+			grep -Eq "u_slice[0-9]+/$$net \(net\)" $(CHECKS_DIR)/flat_case/check.log; then \
+		grep -E '^(func|fault|FLAT)' $(CHECKS_DIR)/flat_case/check.log; \
+		echo "CASE OK: the flat timing check fails setup through $$net"; \
+	else \
+		cat $(CHECKS_DIR)/flat_case/check.log; echo "CASE WRONG: the flat timing check failed for another reason"; exit 1; \
+	fi
+
+# The late copy must be named as the latest end of a spread over the limit.
+check-insertion-case:
+	@rm -rf $(CHECKS_DIR)/insertion_case
+	@if $(CHECK_MAKE) check-insertion FLAT_EXTRA=tests/cases/insertion_late_copy.tcl FLAT_CORNERS=SS \
+			FLAT_DIR=$(CHECKS_DIR)/insertion_case > $(CHECKS_DIR)/insertion_case.log 2>&1; then \
+		cat $(CHECKS_DIR)/insertion_case.log; echo "CASE WRONG: the insertion check passed"; exit 1; \
+	fi; \
+	copy=$$(sed -n 's/^LATE COPY \([^ ]*\).*/\1/p' $(CHECKS_DIR)/insertion_case/insertion/func_SS.log); \
+	if [ -n "$$copy" ] && grep -Eq "^fault: func_SS: spread .* over $(SKEW_LIMIT_PS) ps .* to $$copy/" \
+			$(CHECKS_DIR)/insertion_case.log; then \
+		grep -E '^(  latest|  earliest|SS|fault|INSERTION)' $(CHECKS_DIR)/insertion_case.log; \
+		echo "CASE OK: the insertion check fails the spread with $$copy latest"; \
+	else \
+		cat $(CHECKS_DIR)/insertion_case.log; echo "CASE WRONG: the insertion check failed for another reason"; exit 1; \
+	fi
+
+check-cases: check-reset-x-case check-slvt-case check-scan-case check-scan-top-case \
+             check-flat-timing-case check-insertion-case
 
 .PHONY: check-reset-x check-reset-x-gates check-slvt check-scan check-scan-slice check-scan-top \
-        check-reset-x-case check-slvt-case check-scan-case check-scan-top-case check-cases
+        check-flat-timing check-insertion check-reset-x-case check-slvt-case check-scan-case \
+        check-scan-top-case check-flat-timing-case check-insertion-case check-cases
