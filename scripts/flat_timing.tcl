@@ -4,11 +4,11 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-set mode        $::env(FLAT_MODE)
-set corner      $::env(FLAT_CORNER)
-set block       $::env(FLAT_BLOCK)
-set top_netlist $::env(FLAT_TOP_NETLIST)
-set top_spef    $::env(FLAT_TOP_SPEF)
+set mode          $::env(FLAT_MODE)
+set corner        $::env(FLAT_CORNER)
+set block         $::env(FLAT_BLOCK)
+set top_netlist   $::env(FLAT_TOP_NETLIST)
+set top_spef      $::env(FLAT_TOP_SPEF)
 set block_netlist $::env(FLAT_BLOCK_NETLIST)
 set block_spef    $::env(FLAT_BLOCK_SPEF)
 
@@ -35,11 +35,12 @@ read_verilog $block_netlist
 link_design -hier $design
 
 set copies {}
+set empty_copies {}
 foreach cell [get_cells *] {
     if {[get_property $cell ref_name] eq $block} {
         lappend copies [get_full_name $cell]
         if {![get_property $cell is_hierarchical]} {
-            puts $out "unlinked copy [get_full_name $cell]"
+            lappend empty_copies [get_full_name $cell]
         }
     }
 }
@@ -68,6 +69,10 @@ section link
 puts $out "link copies [llength $copies] unlinked $unlinked"
 dict for {level count} $leaf_count {
     puts $out "link cells $level $count"
+}
+if {[llength $empty_copies]} {
+    close $out
+    error "copies not linked to the $block netlist: $empty_copies"
 }
 
 # ------------------------------------------------------------------------------
