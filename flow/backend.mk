@@ -132,6 +132,43 @@ signoff-top: $(TOP)/gds.done $(SLICE)/handoff.done
 signoff-levels: signoff-slice
 	$(MAKE) --no-print-directory signoff-top
 
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Every level is built to GDS and hand-off views, each level's sign-off runs
+# whole, the slice first, and then the project's own checks of both levels.
+# Every part runs even when an earlier one fails, each into its own log, and
+# the target fails unless every part passed. A sign-off run passes only with
+# SIGNOFF PASS, because SIGNOFF OPEN also exits with 0.
+SIGNOFF_LOGS   := build/signoff/parts
+SIGNOFF_BUILDS := slice-handoff top-handoff
+SIGNOFF_RUNS   := signoff-slice signoff-top
+SIGNOFF_CHECKS := check-flat-timing check-insertion check-scan-slice check-scan-top check-slvt \
+                  check-floorplan-slice check-floorplan-top check-reset-x
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/summary.txt build/signoff/wcb_slice.log build/signoff/wcb_top.log
+	@failed=0; \
+	for part in $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS); do \
+		log=$(SIGNOFF_LOGS)/$$part.log; \
+		echo "== $$part"; \
+		if $(MAKE) --no-print-directory $$part > $$log 2>&1; then status=PASS; else status=FAIL; fi; \
+		case $$part in signoff-*) \
+			level=$${part#signoff-}; \
+			verdict=$$(tail -1 build/signoff/wcb_$$level.log 2>/dev/null); \
+			case "$$status $$verdict" in "PASS SIGNOFF PASS"*) ;; "PASS SIGNOFF OPEN"*) status=OPEN ;; *) status=FAIL ;; esac; \
+			line="$$verdict" ;; \
+		*) line=$$(grep -E '(PASS|FAIL)' $$log | tail -1) ;; \
+		esac; \
+		[ $$status = PASS ] || failed=1; \
+		printf '%-5s %-22s %s\n' $$status $$part "$${line:-see $$log}" >> $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	echo; cat $(SIGNOFF_LOGS)/summary.txt; \
+	if [ $$failed -ne 0 ]; then echo "SIGNOFF NOT MET: see $(SIGNOFF_LOGS)"; exit 1; fi; \
+	echo "SIGNOFF MET at every level, own checks passed"
+
 .PHONY: slice-cts slice-route-global slice-route slice-final slice-gds slice-handoff slice-picture \
         top-cts top-route-global top-route top-final top-gds top-handoff top-picture \
-        cts route gds handoff pictures top-bumps signoff-slice signoff-top signoff-levels
+        cts route gds handoff pictures top-bumps signoff-slice signoff-top signoff-levels signoff
