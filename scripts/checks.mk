@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk  Reset, SLVT and scan checks of the project
+# checks.mk  Reset, SLVT, scan and flat timing checks
 # ==============================================================================
 
 ifndef SIM
@@ -15,17 +15,24 @@ CHECK_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_MACROS  := macros/fakeram_256x128.v macros/fakeram7_64x256.v
 
+# The checks of routed levels read the build folder named here, and write
+# only under CHECKS_DIR, so that another build can be judged in place.
+CHECK_BUILD ?= build
+CHECK_SLICE  = $(CHECK_BUILD)/wcb_slice
+CHECK_TOP    = $(CHECK_BUILD)/wcb_top
+
 # ------------------------------------------------------------------------------
 # Cell models from Liberty
 # ------------------------------------------------------------------------------
 
 # The kit has Verilog models for the R flavour only, so the L and SL cells
 # get models written from their slow Liberty files. The clock gate has only a
-# state table there and comes from tb/ICGx1_ASAP7_75t_L.sv instead.
+# state table there and comes from tb/ICGx1_ASAP7_75t_L.sv instead, with its
+# larger sizes in scripts/clock_gates.sv.
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_LIBS  := $(foreach family,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT, \
                  $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
-GATE_MODELS := $(CELL_MODELS) tb/ICGx1_ASAP7_75t_L.sv $(CHECK_MACROS)
+GATE_MODELS := $(CELL_MODELS) tb/ICGx1_ASAP7_75t_L.sv scripts/clock_gates.sv $(CHECK_MACROS)
 
 $(CELL_MODELS): $(CHECK_LIBS)
 	@test $(words $(CHECK_LIBS)) -eq 10 || { echo "expected 10 Liberty files in $(CHECK_LIB_DIR), found $(words $(CHECK_LIBS))"; exit 1; }
@@ -70,8 +77,8 @@ check-reset-x-gates: $(CELL_MODELS)
 # SLVT share
 # ------------------------------------------------------------------------------
 
-SLVT_SLICE_DEF ?= $(firstword $(wildcard build/wcb_slice/pnr/final.def build/wcb_slice/pnr/7_place.def))
-SLVT_TOP_DEF   ?= $(firstword $(wildcard build/wcb_top/pnr/final.def build/wcb_top/pnr/7_place.def))
+SLVT_SLICE_DEF ?= $(firstword $(wildcard $(CHECK_SLICE)/pnr/final.def $(CHECK_SLICE)/pnr/7_place.def))
+SLVT_TOP_DEF   ?= $(firstword $(wildcard $(CHECK_TOP)/pnr/final.def $(CHECK_TOP)/pnr/7_place.def))
 
 check-slvt:
 	@test -n "$(SLVT_SLICE_DEF)" -a -n "$(SLVT_TOP_DEF)" || { echo "SLVT FAIL: no placed DEF of both levels"; exit 1; }
@@ -81,16 +88,58 @@ check-slvt:
 # Scan shift simulation
 # ------------------------------------------------------------------------------
 
-SCAN_DATABASE ?= $(firstword $(wildcard build/wcb_slice/pnr/final.odb build/wcb_slice/pnr/7_place.odb))
-SCAN_CHAINS   := build/wcb_slice/reports/scan_chains.txt
+# The routed slice is judged from its final database, and the top from its
+# final netlist with the routed slice's netlist under every copy, so that each
+# top chain shifts through the slice chains that it strings.
+SCAN_DATABASE     ?= $(CHECK_SLICE)/pnr/final.odb
+SCAN_CHAINS       ?= $(CHECK_SLICE)/reports/scan_chains.txt
+SCAN_TOP_NETLIST  ?= $(CHECK_TOP)/pnr/final.v
+SCAN_TOP_CHAINS   ?= $(CHECK_TOP)/reports/scan_chains.txt
+SCAN_BLOCK        ?= $(CHECK_SLICE)/pnr/final.v
 
 # The netlist is written from the database by the router, on 4 threads.
-check-scan check-scan-case: THREADS = 4
+check-scan-slice check-scan-case: THREADS = 4
 
-check-scan: $(CELL_MODELS)
-	@test -n "$(SCAN_DATABASE)" || { echo "SCAN FAIL: no placed database of the slice"; exit 1; }
+check-scan-slice: $(CELL_MODELS)
 	python3 scripts/check_scan.py --database $(SCAN_DATABASE) --pnr-run "$(PNR_RUN)" \
-		--chains $(SCAN_CHAINS) --models $(GATE_MODELS) --sim "$(SIM_CHECK)" --work $(CHECKS_DIR)/scan
+		--chains $(SCAN_CHAINS) --models $(GATE_MODELS) --sim "$(SIM_CHECK)" --work $(CHECKS_DIR)/scan_slice
+
+check-scan-top: $(CELL_MODELS)
+	python3 scripts/check_scan.py --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
+		--block $(SCAN_BLOCK) --block-chains $(SCAN_CHAINS) \
+		--models $(GATE_MODELS) --sim "$(SIM_CHECK)" --work $(CHECKS_DIR)/scan_top
+
+check-scan: check-scan-slice check-scan-top
+
+# ------------------------------------------------------------------------------
+# Flat timing of both levels
+# ------------------------------------------------------------------------------
+
+# Both routed netlists are linked as one design, with each level's own
+# parasitics, one corner a session, on 4 threads.
+FLAT_DIR        ?= $(CHECKS_DIR)/flat
+FLAT_MODES      ?= func shift
+FLAT_CORNERS    ?= SS FF
+FLAT_BLOCK_SPEF ?= $(CHECK_SLICE)/pnr/final.spef
+FLAT_EXTRA      ?=
+FLAT_RUN = python3 scripts/check_flat.py --pnr-run "$(PNR_RUN)" --script scripts/flat_timing.tcl \
+           --top-netlist $(CHECK_TOP)/pnr/final.v --top-spef $(CHECK_TOP)/pnr/final.spef \
+           --block-netlist $(CHECK_SLICE)/pnr/final.v --block-spef $(FLAT_BLOCK_SPEF) \
+           --corners $(FLAT_CORNERS) $(if $(FLAT_EXTRA),--extra $(FLAT_EXTRA))
+
+check-flat-timing check-insertion check-flat-timing-case check-insertion-case: THREADS = 4
+
+check-flat-timing:
+	$(FLAT_RUN) --check timing --modes $(FLAT_MODES) --work $(FLAT_DIR)/timing
+
+# Limits of the specification, section 8.1, over the core_clk registers and
+# SRAMs of both levels
+INSERTION_LIMIT_PS ?= 600
+SKEW_LIMIT_PS      ?= 100
+
+check-insertion:
+	$(FLAT_RUN) --check insertion --clock core_clk \
+		--insertion-limit $(INSERTION_LIMIT_PS) --skew-limit $(SKEW_LIMIT_PS) --work $(FLAT_DIR)/insertion
 
 # ------------------------------------------------------------------------------
 # Bad inputs
@@ -131,7 +180,7 @@ check-slvt-case:
 	fi
 
 check-scan-case: $(CELL_MODELS)
-	@test -n "$(SCAN_DATABASE)" || { echo "CASE WRONG: no placed database of the slice"; exit 1; }
+	@test -f "$(SCAN_DATABASE)" || { echo "CASE WRONG: no routed database of the slice"; exit 1; }
 	@python3 tests/cases/scan_skip_flop.py --database $(SCAN_DATABASE) --pnr-run "$(PNR_RUN)" \
 		--out $(CHECKS_DIR)/scan_case/broken.v
 	@if python3 scripts/check_scan.py --netlist $(CHECKS_DIR)/scan_case/broken.v --chains $(SCAN_CHAINS) \
@@ -145,7 +194,61 @@ check-scan-case: $(CELL_MODELS)
 		cat $(CHECKS_DIR)/scan_case/check.log; echo "CASE WRONG: the scan check failed for another reason"; exit 1; \
 	fi
 
-check-cases: check-reset-x-case check-slvt-case check-scan-case
+check-scan-top-case: $(CELL_MODELS)
+	@rm -rf $(CHECKS_DIR)/scan_top_case
+	@python3 tests/cases/scan_skip_flop.py --netlist $(SCAN_TOP_NETLIST) --block $(SCAN_BLOCK) \
+		--chain 0 --position 1000 --out $(CHECKS_DIR)/scan_top_case/broken.v
+	@if python3 scripts/check_scan.py --netlist $(CHECKS_DIR)/scan_top_case/broken.v --chains $(SCAN_TOP_CHAINS) \
+			--block $(SCAN_BLOCK) --block-chains $(SCAN_CHAINS) --models $(GATE_MODELS) --sim "$(SIM_CHECK)" \
+			--work $(CHECKS_DIR)/scan_top_case > $(CHECKS_DIR)/scan_top_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/scan_top_case/check.log; echo "CASE WRONG: the top scan check passed"; exit 1; \
+	elif grep -Eq '^ +0 .* FAIL$$' $(CHECKS_DIR)/scan_top_case/check.log; then \
+		grep -E '^( +[0-9]|fault|SCAN)' $(CHECKS_DIR)/scan_top_case/check.log; \
+		echo "CASE OK: the top scan simulation fails chain 0"; \
+	else \
+		cat $(CHECKS_DIR)/scan_top_case/check.log; echo "CASE WRONG: the top scan check failed for another reason"; exit 1; \
+	fi
 
-.PHONY: check-reset-x check-reset-x-gates check-slvt check-scan \
-        check-reset-x-case check-slvt-case check-scan-case check-cases
+# The heavy net must show on the worst setup path, which shows that the
+# block's parasitics are read at the path of each copy.
+check-flat-timing-case:
+	@rm -rf $(CHECKS_DIR)/flat_case
+	@mkdir -p $(CHECKS_DIR)/flat_case
+	@python3 tests/cases/flat_heavy_net.py --spef $(CHECK_SLICE)/pnr/final.spef \
+		--out $(CHECKS_DIR)/flat_case/wcb_slice.spef > $(CHECKS_DIR)/flat_case/case.log
+	@cat $(CHECKS_DIR)/flat_case/case.log
+	@net=$$(sed -n 's/^Net \([^:]*\):.*/\1/p' $(CHECKS_DIR)/flat_case/case.log); \
+	if $(CHECK_MAKE) check-flat-timing FLAT_BLOCK_SPEF=$(CHECKS_DIR)/flat_case/wcb_slice.spef \
+			FLAT_MODES=func FLAT_CORNERS=SS FLAT_DIR=$(CHECKS_DIR)/flat_case \
+			> $(CHECKS_DIR)/flat_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/flat_case/check.log; echo "CASE WRONG: the flat timing check passed"; exit 1; \
+	elif grep -q '^fault: func_SS: setup slack -' $(CHECKS_DIR)/flat_case/check.log && \
+			grep -Eq "u_slice[0-9]+/$$net \(net\)" $(CHECKS_DIR)/flat_case/check.log; then \
+		grep -E '^(func|fault|FLAT)' $(CHECKS_DIR)/flat_case/check.log; \
+		echo "CASE OK: the flat timing check fails setup through $$net"; \
+	else \
+		cat $(CHECKS_DIR)/flat_case/check.log; echo "CASE WRONG: the flat timing check failed for another reason"; exit 1; \
+	fi
+
+# The late copy must be named as the latest end of a spread over the limit.
+check-insertion-case:
+	@rm -rf $(CHECKS_DIR)/insertion_case
+	@if $(CHECK_MAKE) check-insertion FLAT_EXTRA=tests/cases/insertion_late_copy.tcl FLAT_CORNERS=SS \
+			FLAT_DIR=$(CHECKS_DIR)/insertion_case > $(CHECKS_DIR)/insertion_case.log 2>&1; then \
+		cat $(CHECKS_DIR)/insertion_case.log; echo "CASE WRONG: the insertion check passed"; exit 1; \
+	fi; \
+	copy=$$(sed -n 's/^LATE COPY \([^ ]*\).*/\1/p' $(CHECKS_DIR)/insertion_case/insertion/func_SS.log); \
+	if [ -n "$$copy" ] && grep -Eq "^fault: func_SS: spread .* over $(SKEW_LIMIT_PS) ps .* to $$copy/" \
+			$(CHECKS_DIR)/insertion_case.log; then \
+		grep -E '^(  latest|  earliest|SS|fault|INSERTION)' $(CHECKS_DIR)/insertion_case.log; \
+		echo "CASE OK: the insertion check fails the spread with $$copy latest"; \
+	else \
+		cat $(CHECKS_DIR)/insertion_case.log; echo "CASE WRONG: the insertion check failed for another reason"; exit 1; \
+	fi
+
+check-cases: check-reset-x-case check-slvt-case check-scan-case check-scan-top-case \
+             check-flat-timing-case check-insertion-case
+
+.PHONY: check-reset-x check-reset-x-gates check-slvt check-scan check-scan-slice check-scan-top \
+        check-flat-timing check-insertion check-reset-x-case check-slvt-case check-scan-case \
+        check-scan-top-case check-flat-timing-case check-insertion-case check-cases
