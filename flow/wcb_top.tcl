@@ -77,6 +77,7 @@ set regions(column) {
     {^u_egress\.merge_beat\[(\d)\]}
     {^u_egress\.merge_valid\[(\d)\]}
     {^u_rsp_merge\.merge_data\[(\d)\]}
+    {^u_rsp_merge\.merge_valid\[(\d)\]}
     {^u_reset\.stage_rst_n\[(\d)\]}
 }
 
