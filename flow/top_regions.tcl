@@ -53,7 +53,9 @@ foreach inst [$block getInsts] {
 }
 
 # The logic cone ahead of a column register, up to the depth set, joins its
-# group unless it already belongs to one.
+# group unless another column holds it. This overrides the module patterns of
+# the ends, which would otherwise pull the response merge logic of every
+# column to the west end and send its paths across the spine and back.
 proc cone_of {inst depth} {
     set cells {}
     if {$depth <= 0} { return $cells }
@@ -72,7 +74,7 @@ proc cone_of {inst depth} {
 dict for {inst target} $member {
     if {![string is integer $target]} continue
     foreach cell [cone_of $inst $regions(cone_depth)] {
-        if {![dict exists $member $cell]} {
+        if {![dict exists $member $cell] || ![string is integer [dict get $member $cell]]} {
             dict set member $cell $target
         }
     }
