@@ -119,13 +119,15 @@ set report(script) slice_report.tcl
 # Clock wires are estimated on M5, where the tree runs, in place of the
 # platform's average of 51 ohm/um. The SRAM clock pins leave the tree while it
 # is built and join the tree after it, because the tree builder would
-# otherwise balance them on a macro tree of their own.
+# otherwise balance them on a macro tree of their own. A skew bound of 20 ps
+# keeps the tree from delaying the response registers by 30 ps for slack
+# that the slice does not need, which the top would pay in insertion.
 set cts(wire_layer)  M5
 set cts(buffers)     {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts(root_buffer) BUFx24_ASAP7_75t_SL
 set cts(detach)      {fakeram* clk}
 set cts(gate)        ICG*
-set cts(max_skew)    40
+set cts(max_skew)    20
 set cts(options)     {}
 
 # ------------------------------------------------------------------------------
