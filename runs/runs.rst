@@ -22,4 +22,8 @@ Run  Level       Stage reached    WNS     TNS    Hold    Overflow  DRC    Area  
 6    wcb_top     slack sign-off   -22.0   -93    +0.3    3,605     0      9,659   d4a3bd6
 7    wcb_top     slack sign-off   -0.2    -0.2   +0.3    3,605     0      9,659   d4a3bd6
 8    wcb_top     slack sign-off   +23.0   0      +0.2    3,605     0      9,672   d4a3bd6
+9    wcb_top     route            +1.4    0      +8.4    not kept  0      9,389   75cb9ca
+10   wcb_top     route            +53.8   0      +8.6    264       0      8,733   a7bf2b8
+11   wcb_slice   hand-off         +0.2    0      +7.9    5         0      9,124   6dba129
+11   wcb_top     hand-off         +75.5   0      +10.9   553       0      8,199   6dba129
 ===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======
