@@ -13,9 +13,9 @@ The starting point was the layout with SLVT clock buffers at both levels
 (commit ff53e7d). Its flat core_clk insertion at SS was 611.0 ps with
 103.1 ps of spread, against limits of 600 ps and 100 ps, and the top routed
 with -138.0 ps of setup at SS in the router's own extraction. Three changes
-followed, each built to the final views of the levels it touches with
-``make top-final`` or ``make slice-handoff top-final`` on 6 threads, and
-judged with ``make check-insertion``. The last build was taken on to
+were kept and two were dropped. Each was built to the final views of the
+levels it touches with ``make top-final`` or ``make slice-handoff
+top-final`` on 6 threads, and judged with ``make check-insertion``. The last build was taken on to
 hand-off with ``make slice-handoff top-handoff`` and judged with ``make
 check-flat-timing`` too.
 
@@ -85,9 +85,9 @@ returns 290 um to the west and arrives last. A trunk of its own from the
 southwest corner, north to the spine and east along it, would also be about
 900 um long to column 3. At about 0.4 ps/um with repeaters it cannot bring
 the farthest pin in earlier, and columns 0 to 2 would need added delay to
-match. It was not built. A longest buffer
-distance of 250 um was given to the tree builder in a fourth build. The
-tree came out identical to that of run 11, and the setting was dropped.
+match. It was not built. A longest buffer distance of 250 um was given to
+the tree builder in a further build. The tree came out identical to that of
+run 11, and the setting was dropped.
 
 5. Results
 ==========
@@ -105,6 +105,7 @@ ff53e7d     611.0, 103.1  436.7, 73.3   339 to 376    -138.0   +8.7    -0.9     
 run 9       588.5, 74.0   not measured  347 to 358    +1.4     +8.4    -0.9     +3.8    74,728
 run 10      554.9, 62.7   399.1, 44.6   323 to 330    +53.8    +8.6    -0.9     +3.8    63,698
 run 11      581.0, 59.0   412.7, 48.0   347 to 363    +75.5    +10.9   +0.2     +7.9    60,668
+dropped     561.0, 54.4   396.8, 41.2   332 to 342    +44.4    +10.5   +0.2     +6.2    61,342
 ==========  ============  ============  ============  =======  ======  =======  ======  =======
 
 Run 11 is kept. Its latest sink is ``u_slice1/age_limit_q[7]`` at 581.0 ps,
@@ -112,8 +113,14 @@ and the earliest is a register of ``u_slice4`` at 522.0 ps. The top's
 registers arrive at 540.1 to 576.9 ps. The difference between runs 10 and
 11 lies mostly in the top's tree, whose slice pins came 22 to 39 ps later in
 run 11, on a top rebuilt only for the new slice views. The insertion
-therefore moves by 20 to 40 ps from one top build to the next, and the
+therefore moves by up to 40 ps from one top build to the next, and the
 margin of 19 ps is smaller than that.
+
+The dropped build lowered the slice's hold margin on extracted wires from 8
+to 6 ps, to widen the input port window of section 6. The slice's worst
+setup stayed at +0.2 ps, because its port paths take their hold delay
+before routing, and the change was taken back. Its top shows how far the
+tree moves between builds.
 
 The flat timing of run 11 passes in every session:
 
@@ -134,9 +141,8 @@ At the top, the worst setup ends of run 11 are the fabric completion inputs
 of the slices, and the ingress spine paths to column 3 (+103.8 ps). At the
 slice, the input port registers are the limit (``cmp_valid`` to
 ``u_rsp.cmp_valid_q``, +0.2 ps at SS). Their window between the input delay
-of 800 ps and the hold delay that the fast corner needs is a few ps wide
-in every build, whatever the tree, so the slice's final setup stays within
-1 ps of zero.
+of 800 ps and the hold delay that the fast corner needs is a few ps wide,
+and the slice's final setup has stayed within 1 ps of zero in every build.
 
 The insertion is limited by the wire from the southwest corner. Each slice
 pin lies about 900 um of buffered wire from the clock pin (350 to 390 ps),
@@ -156,11 +162,15 @@ window of section 6, with +7.5 ps of hold:
    fail setup/func/SS: -0.000676 ns (at least 0), cmp_valid to u_rsp.cmp_valid_q$_DFF_P_/D;
         3 of 29736 endpoints miss, by 0.001269 ns in all
 
+Sign-off reads 17.4 ps of hold on the same path at FF, so it carries about
+one hold buffer more than it needs, which the repairs after routing did not
+remove.
+
 8. Open and unchecked
 =====================
 
-Neither level's whole sign-off was run on these layouts. The flat checks
-read the router's parasitics. Scan shift and the floorplan checks were not
-run again after the region change, and the SLVT share was (5.4% in the
-slice, 5.3% over the block). Run 9 was not measured at FF, and its global
-route overflow was not kept.
+On run 11, the scan shift of both levels, the floorplan checks of both
+levels and the SLVT share (5.4% in the slice, 5.3% over the block) pass.
+Neither level's whole sign-off was run, and the slice's slack miss of
+section 7 stays open. The flat checks read the router's parasitics. Run 9
+was not measured at FF, and its global route overflow was not kept.
