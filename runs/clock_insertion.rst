@@ -13,7 +13,7 @@ The starting point was the layout with SLVT clock buffers at both levels
 (commit ff53e7d). Its flat core_clk insertion at SS was 611.0 ps with
 103.1 ps of spread, against limits of 600 ps and 100 ps, and the top routed
 with -138.0 ps of setup at SS in the router's own extraction. Three changes
-were kept and two were dropped. Each was built to the final views of the
+were kept and three were dropped. Each was built to the final views of the
 levels it touches with ``make top-final`` or ``make slice-handoff
 top-final`` on 6 threads, and judged with ``make check-insertion``. The last build was taken on to
 hand-off with ``make slice-handoff top-handoff`` and judged with ``make
@@ -164,7 +164,9 @@ window of section 6, with +7.5 ps of hold:
 
 Sign-off reads 17.4 ps of hold on the same path at FF, so it carries about
 one hold buffer more than it needs, which the repairs after routing did not
-remove.
+remove. A build whose repair on extracted wires was told to go on for any
+gain gave the same layout at both levels, because the router already does
+so where setup misses its target by under 2% of the period.
 
 8. Open and unchecked
 =====================
