@@ -172,7 +172,8 @@ so where setup misses its target by under 2% of the period.
 =====================
 
 On run 11, the scan shift of both levels, the floorplan checks of both
-levels and the SLVT share (5.4% in the slice, 5.3% over the block) pass.
+levels, the top's placement checks and the SLVT share (5.4% in the slice,
+5.3% over the block) pass.
 Neither level's whole sign-off was run, and the slice's slack miss of
 section 7 stays open. The flat checks read the router's parasitics. Run 9
 was not measured at FF, and its global route overflow was not kept.
