@@ -69,7 +69,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

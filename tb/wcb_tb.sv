@@ -5,6 +5,7 @@
 `timescale 1ns/1ps
 
 `include "wcb_port_checker.sv"
+`include "wcb_slice_port_checker.sv"
 
 import wcb_tb_pkg::*;
 
@@ -179,6 +180,7 @@ module wcb_tb;
     int            extra_credits = 0;
     int            block_credits = 0;
     int            fabric_wake = 0;
+    int            first_credit_cycle = 16;
     int            completion_latency = 480;
     int            completion_jitter = 0;
     bit            completions_held = 1'b0;
@@ -213,7 +215,7 @@ module wcb_tb;
     endfunction
 
     function automatic int total_errors();
-        return bench_errors + model.errors + int'(u_checker.errors);
+        return bench_errors + model.errors + int'(u_checker.errors) + int'(wcb_slice_port_pkg::errors);
     endfunction
 
     task automatic finish_run();
@@ -413,7 +415,10 @@ module wcb_tb;
             core_release_request = 1'b0;
             core_rst_n      <= 1'b1;
             link_in_reset    = 1'b0;
-            fabric_wake      = 16;
+            // The wake count also steps at this edge. The first credit is
+            // then high in cycle first_credit_cycle, where cycle 0 is the
+            // first with core_rst_n high.
+            fabric_wake      = first_credit_cycle + 1;
             awaiting_ready   = 1'b1;
             release_cycle    = cycle;
         end
@@ -1064,8 +1069,23 @@ module wcb_tb;
     // Run: sustained workload
     // ========================================================================
 
+    // Line i of a workload whose blocks carry put_lines lines each. The
+    // line's place in its block follows a high block bit, so that every
+    // directory set is used.
+    function automatic bit [39:0] workload_line(int i, int put_lines);
+        int block = i / put_lines;
+        int start = 0;
+        if (put_lines == 1) begin
+            start = (block >> 9) % 4;
+        end else if (put_lines == 2) begin
+            start = 2 * ((block >> 9) % 2);
+        end
+        return 40'(block * 4 + start + i % put_lines);
+    endfunction
+
     task automatic test_workload();
         int           total_lines = 4096;
+        int           put_lines = 4;
         int           first;
         int           last;
         int           ingress_figure;
@@ -1077,18 +1097,20 @@ module wcb_tb;
         completion_jitter   = 0;
         credit_pool_size    = 128;
         credit_return_delay = 2;
+        void'($value$plusargs("fabric_latency=%d", completion_latency));
+        void'($value$plusargs("put_lines=%d", put_lines));
         start_block(1'b0);
 
         // Ownership at the request limit
         for (int i = 0; i < total_lines; i++) begin
-            addrs.push_back(40'(i));
+            addrs.push_back(workload_line(i, put_lines));
         end
         own_lines(addrs);
 
         // Evictions, consecutive blocks on consecutive slices
         measuring = 1'b1;
-        for (int i = 0; i < total_lines; i++) begin
-            void'(send_evict(40'(i)));
+        foreach (addrs[i]) begin
+            void'(send_evict(addrs[i]));
         end
         wait_quiet(20000, "eviction");
         measuring = 1'b0;
@@ -2542,6 +2564,8 @@ module wcb_tb;
         check_status();
     endtask
 
+    `include "wcb_seq_review.svh"
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -2557,6 +2581,7 @@ module wcb_tb;
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         rng = new(seed);
         void'($value$plusargs("trace_set=%d", model.trace_key));
+        void'($value$plusargs("first_credit_cycle=%d", first_credit_cycle));
 
         fork
             begin
@@ -2579,6 +2604,7 @@ module wcb_tb;
             "backpressure": test_backpressure();
             "errors":       test_errors();
             "random":       test_random();
+            "review":       test_review();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
