@@ -193,25 +193,27 @@ while a ``SNP_RSP`` is owed.
 
 The table gives the results of one ``make model`` run. The two models pass
 with both fixes of section 6. Each variant turns one fix back into the
-protocol as first written, or restores the shared pool of DR-4, and must fail
-with the named property. The variants run on one thread, so their traces are
-shortest ones. The whole run took 2 min 25 s of wall time, compilation
-included. Rumur reports whole seconds, and the times vary by a few seconds
+protocol as first written, restores the shared pool of DR-4, or lets the link
+controller wait for ingress room before it takes a response (DR-14), and must
+fail with the named property. The variants run on one thread, so their traces
+are shortest ones. The run was made with ``THREADS=3`` and took 1 min 44 s of
+wall time, compilation included. Rumur reports whole seconds, and the times vary by a few seconds
 between runs.
 
-==============================  ===============================  ========  ===========  ======
-Run                             Result                           States    Rules fired  Time
-==============================  ===============================  ========  ===========  ======
-``wcb_protocol``                pass, 7 cover points hit         195,592   591,680      4 s
-``wcb_slice_pipeline``          pass, 8 cover points hit         510,744   2,451,480    83 s
-``protocol_no_victim_park``     fails, one open transaction      1,357     2,244        0 s
-                                per line
-``pipeline_no_bypass``          fails, EVICT for a line          2,198     2,881        0 s
-                                neither owned nor recalled
-``pipeline_no_bypass_counted``  fails, recall finished while     2,355     3,229        0 s
-                                the host holds the line
-``pipeline_shared_pool``        fails, deadlock                  16,766    38,744       0 s
-==============================  ===============================  ========  ===========  ======
+===============================  ===============================  ========  ===========  ======
+Run                              Result                           States    Rules fired  Time
+===============================  ===============================  ========  ===========  ======
+``wcb_protocol``                 pass, 7 cover points hit         195,592   591,680      4 s
+``wcb_slice_pipeline``           pass, 8 cover points hit         510,744   2,451,480    65 s
+``protocol_no_victim_park``      fails, one open transaction      1,357     2,244        0 s
+                                 per line
+``protocol_hrsp_waits_ingress``  fails, deadlock                  28,594    61,459       0 s
+``pipeline_no_bypass``           fails, EVICT for a line          2,198     2,881        0 s
+                                 neither owned nor recalled
+``pipeline_no_bypass_counted``   fails, recall finished while     2,355     3,229        0 s
+                                 the host holds the line
+``pipeline_shared_pool``         fails, deadlock                  16,766    38,744       1 s
+===============================  ===============================  ========  ===========  ======
 
 The pipeline model explores its states in about 11 s and spends the rest of
 its time on the liveness property. Neither model comes near the 300 s limit,
@@ -433,6 +435,22 @@ the group waits for the entry, and the entry waits for ``SNP_RSP`` A, which
 cannot enter. The separate pools of the block avoid this. The full-size case
 of DR-4 in the design review is the testbench's sequence for it.
 
+8.5 CX-5 Link controller waiting for ingress (DR-14)
+----------------------------------------------------
+
+This variant lets the link controller take a response only while its ingress
+FIFO has room. Lines A and B share the model's one directory way. The host
+owns A, evicts it, and the put of A completes while ``REQ_OWN`` B is granted.
+``REQ_OWN`` A then recalls B, so ``CMP`` kind 0 A, ``SNOOP`` kind 1 B and
+``GRANT`` A wait for the host after it has taken ``GRANT`` B. The link
+controller forwards a ``SNOOP`` of A, and the host evicts B, which fills the
+FIFO. The block takes a message only with room for two responses, and the
+controller takes a response only with room in the FIFO, so neither moves. At
+the ports this is a link controller that holds ``hrsp_ready`` low while
+``ing_valid`` waits. The testbench checks in every run that its host takes
+each response within 4,096 cycles. A backpressure run with such a host
+(``+host_waits_ingress``) stops in the same way and is not part of the bench.
+
 9. Limits
 =========
 
@@ -458,6 +476,11 @@ Top-level ingress and responses   The input queue takes a message when it has
                                   response in its cycle. Port registers, the
                                   spine, credits and the response merge are
                                   not modelled
+Link controller buffering         The message model's link controller has one
+                                  ingress FIFO of two messages. Its room for
+                                  64 ``SNP_RSP`` answers is not modelled, and
+                                  the variant of section 8.5 only shows that
+                                  waiting on ingress deadlocks
 Other slices                      Slices share no protocol state
 Resets and registers              No effect on ownership. Counters,
                                   ``COMBINE_EN`` and ``AGE_LIMIT`` are left

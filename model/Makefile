@@ -12,25 +12,29 @@ MODELS  := wcb_protocol wcb_slice_pipeline
 # Counterexample variants and the failure each must report
 # ----------------------------------------------------------------------------
 
-VARIANTS := protocol_no_victim_park pipeline_no_bypass \
+VARIANTS := protocol_no_victim_park protocol_hrsp_waits_ingress pipeline_no_bypass \
             pipeline_no_bypass_counted pipeline_shared_pool
 
-protocol_no_victim_park_SOURCE    := wcb_protocol.m
-protocol_no_victim_park_EDIT      := s/^\(  VICTIM_PARK *: \)true;/\1false;/
-protocol_no_victim_park_EXPECT    := invariant "one open transaction per line" failed
+protocol_no_victim_park_SOURCE     := wcb_protocol.m
+protocol_no_victim_park_EDIT       := s/^\(  VICTIM_PARK *: \)true;/\1false;/
+protocol_no_victim_park_EXPECT     := invariant "one open transaction per line" failed
 
-pipeline_no_bypass_SOURCE         := wcb_slice_pipeline.m
-pipeline_no_bypass_EDIT           := s/^\(  RESOLVE_BYPASS *: \)true;/\1false;/
-pipeline_no_bypass_EXPECT         := EVICT for a line neither owned nor recalled
+protocol_hrsp_waits_ingress_SOURCE := wcb_protocol.m
+protocol_hrsp_waits_ingress_EDIT   := s/^\(  HRSP_WAITS_INGRESS *: \)false;/\1true;/
+protocol_hrsp_waits_ingress_EXPECT := deadlock
+
+pipeline_no_bypass_SOURCE          := wcb_slice_pipeline.m
+pipeline_no_bypass_EDIT            := s/^\(  RESOLVE_BYPASS *: \)true;/\1false;/
+pipeline_no_bypass_EXPECT          := EVICT for a line neither owned nor recalled
 
 # The spurious protocol error is counted and the run goes on to the next fault.
-pipeline_no_bypass_counted_SOURCE := wcb_slice_pipeline.m
-pipeline_no_bypass_counted_EDIT   := s/^\(  RESOLVE_BYPASS *: \)true;/\1false;/; s/^\( *\)error "EVICT for a line neither owned nor recalled";/\1-- counted/
-pipeline_no_bypass_counted_EXPECT := recall finished while the host holds the line
+pipeline_no_bypass_counted_SOURCE  := wcb_slice_pipeline.m
+pipeline_no_bypass_counted_EDIT    := s/^\(  RESOLVE_BYPASS *: \)true;/\1false;/; s/^\( *\)error "EVICT for a line neither owned nor recalled";/\1-- counted/
+pipeline_no_bypass_counted_EXPECT  := recall finished while the host holds the line
 
-pipeline_shared_pool_SOURCE       := wcb_slice_pipeline.m
-pipeline_shared_pool_EDIT         := s/^\(  SHARED_POOL *: \)false;/\1true;/
-pipeline_shared_pool_EXPECT       := deadlock
+pipeline_shared_pool_SOURCE        := wcb_slice_pipeline.m
+pipeline_shared_pool_EDIT          := s/^\(  SHARED_POOL *: \)false;/\1true;/
+pipeline_shared_pool_EXPECT        := deadlock
 
 .PHONY: all check counterexamples tool clean
 .SECONDARY:

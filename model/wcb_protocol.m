@@ -21,6 +21,12 @@ const
   -- ahead of the GRANT, and the host keeps a line that the directory dropped.
   VICTIM_PARK    : true;
 
+  -- The link controller takes every host response whatever the ingress
+  -- does. A controller that takes a response only while its ingress FIFO
+  -- has room closes a loop with the slice, whose input waits for response
+  -- space.
+  HRSP_WAITS_INGRESS : false;
+
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
@@ -585,7 +591,7 @@ ruleset l : Line do
 end;
 
 rule "host takes response"
-  response_count > 0
+  response_count > 0 & (!HRSP_WAITS_INGRESS | ingress_count < INGRESS_DEPTH)
 ==>
 var r : Response;
 begin
