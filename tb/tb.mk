@@ -106,6 +106,8 @@ throughput: $(TB_BUILD)/verilator/Vwcb_tb $(TB_BUILD)/groups24/Vwcb_tb $(TB_BUIL
 	$(call tb_throughput_run,$(TB_BUILD)/verilator/Vwcb_tb,+test=streams +streams=3,streams3)
 	$(call tb_throughput_run,$(TB_BUILD)/groups24/Vwcb_tb,+test=workload +lines=8192,workload_groups24)
 	$(call tb_throughput_run,$(TB_BUILD)/groups32/Vwcb_tb,+test=workload +lines=8192,workload_groups32)
+	$(call tb_throughput_run,$(TB_BUILD)/verilator/Vwcb_tb,+test=workload +lines=8192 +put_lines=1 +fabric_latency=96,one_line_puts)
+	$(call tb_throughput_run,$(TB_BUILD)/verilator/Vwcb_tb,+test=workload +lines=8192 +put_lines=2 +fabric_latency=224,two_line_puts)
 	@! grep -q ' FAIL ' $(TB_BUILD)/throughput/summary.txt
 
 .PHONY: bench-verilator bench-four-state throughput
