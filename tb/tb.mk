@@ -26,11 +26,11 @@ TB_JOBS    ?= 4
 TB_VERILATOR_FLAGS := --binary --timing --threads 1 -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
                       --top-module wcb_tb -Itb
 
-# $(1) build folder, $(2) RTL files
+# $(1) build folder, $(2) RTL files, $(3) extra bench files
 define tb_verilate
 	@mkdir -p $(1)
 	@echo "== verilating the testbench into $(1)"
-	@verilator $(TB_VERILATOR_FLAGS) -Mdir $(1)/obj $(2) $(TB_MACROS) $(TB_CELLS) $(TB_SOURCES) \
+	@verilator $(TB_VERILATOR_FLAGS) -Mdir $(1)/obj $(2) $(TB_MACROS) $(TB_CELLS) $(TB_SOURCES) $(3) \
 		> $(1)/build.log 2>&1 || { grep -E '%Error' $(1)/build.log | head -20; exit 1; }
 	@cp $(1)/obj/Vwcb_tb $(1)/Vwcb_tb
 endef
@@ -59,6 +59,20 @@ $(TB_BUILD)/verilator/Vwcb_tb: $(TB_DEPENDS) $(TB_RTL) $(TB_MACROS)
 
 bench-verilator: $(TB_BUILD)/verilator/Vwcb_tb
 	$(call tb_run_all,$(TB_BUILD)/verilator/Vwcb_tb,$(TB_BUILD)/verilator/runs)
+
+# ----------------------------------------------------------------------------
+# Response slots at the slice pins
+# ----------------------------------------------------------------------------
+
+# Every run again with a checker bound to each slice's response pins. It is
+# kept out of the sign-off bench, which may not reach inside the design.
+TB_SLOT_CHECKER := tb/slots/wcb_slice_port_checker.sv
+
+$(TB_BUILD)/slots/Vwcb_tb: $(TB_DEPENDS) $(TB_SLOT_CHECKER) $(TB_RTL) $(TB_MACROS)
+	$(call tb_verilate,$(TB_BUILD)/slots,$(TB_RTL),$(TB_SLOT_CHECKER))
+
+bench-slots: $(TB_BUILD)/slots/Vwcb_tb
+	$(call tb_run_all,$(TB_BUILD)/slots/Vwcb_tb,$(TB_BUILD)/slots/runs)
 
 # ----------------------------------------------------------------------------
 # Four-state simulator
@@ -110,4 +124,4 @@ throughput: $(TB_BUILD)/verilator/Vwcb_tb $(TB_BUILD)/groups24/Vwcb_tb $(TB_BUIL
 	$(call tb_throughput_run,$(TB_BUILD)/verilator/Vwcb_tb,+test=workload +lines=8192 +put_lines=2 +fabric_latency=224,two_line_puts)
 	@! grep -q ' FAIL ' $(TB_BUILD)/throughput/summary.txt
 
-.PHONY: bench-verilator bench-four-state throughput
+.PHONY: bench-verilator bench-slots bench-four-state throughput

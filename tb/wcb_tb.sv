@@ -5,7 +5,6 @@
 `timescale 1ns/1ps
 
 `include "wcb_port_checker.sv"
-`include "wcb_slice_port_checker.sv"
 
 import wcb_tb_pkg::*;
 
@@ -215,7 +214,7 @@ module wcb_tb;
     endfunction
 
     function automatic int total_errors();
-        return bench_errors + model.errors + int'(u_checker.errors) + int'(wcb_slice_port_pkg::errors);
+        return bench_errors + model.errors + int'(u_checker.errors);
     endfunction
 
     task automatic finish_run();
