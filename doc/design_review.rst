@@ -123,3 +123,88 @@ Bench runs on the RTL (all ten)          Pass in the sign-off bench and in the
 First synthesis count (DR-10)            ``runs/first_synthesis.rst``
 Top's first global route (DR-7)          ``runs/first_placement.rst``
 =======================================  ============================================
+
+4. Second review
+================
+
+A second review of the plan, made by reading only in the same way as the
+first, raised the cases below. Each case was then run on the RTL as a
+directed test, an assertion or a model variant. The design already handled
+two of them, three needed a rule or a figure in the interface definition, and
+the last concerns the top's IR-drop analysis. The table has the same form as
+section 2.
+
+=====  ==============================================  ========  ============================================  ==================================
+ID     Failing case                                    Severity  Fix, or reason for none                       Covered by
+=====  ==============================================  ========  ============================================  ==================================
+DR-13  A completion releases a held ``GRANT`` in the   serious   None needed. The top offers a column's        Review run, which moves the
+       north slice of a column in the cycle in which             response slots to its two slices on           ``REQ_OWN`` a cycle per trial
+       the south slice grants a ``REQ_OWN``. Both                alternate cycles, and a slice sends only in   until the two ``GRANT`` messages
+       slices send at once, and the column's one                 cycle c+2 of a slot offered in cycle c        pass each other at ``hrsp``,
+       merge register keeps only one response, so a              (interface definition, section 8.2).          checked by the scoreboard.
+       ``GRANT`` is lost.                                                                                      ``make bench-slots`` with a
+                                                                                                               checker on every slice's response
+                                                                                                               pins.
+DR-14  The link controller takes a host response only  serious   Integration rule: every host response is      Variant
+       once it can pass an ingress message on. Three             taken within a bounded time whatever          ``protocol_hrsp_waits_ingress`` of
+       responses wait, the slice waits for response              ``ing_ready`` does, with room for the         the message model in
+       space before it takes its next message, and               ``SNP_RSP`` of 64 outstanding ``SNOOP``       ``make model``. Every bench run
+       the controller waits for ``ing_ready``. Rule 5            messages.                                     checks that each response is taken
+       covered only waits on later ingress messages.                                                           within 4,096 cycles.
+DR-15  The fabric port sends its first credits as      serious   Integration rule: no ``fput_credit`` before   Review run with four credits, the
+       soon as its own reset ends. The egress counts             cycle 16 after ``core_rst_n`` rises. The      first in cycle 16, after power-up
+       credits only from cycle 6 after ``core_rst_n``            block counts from cycle 6, or 7 when the      and after a core reset alone,
+       rises, so earlier ones are lost for good. With            synchronizer misses the rise (specification,  checked in ``STATUS`` and by a put
+       a pool of one four-beat put, no put is ever               section 2.3).                                 of four beats.
+       granted.
+DR-16  A slice drains puts of one bank back to back    serious   None needed. The put unit requests no put     Review run, both banks, with
+       and then takes ``EVICT`` A on that bank and               for a group with a pending bank write, and    combining on and off. The gate
+       ``REQ_OWN`` A. A's group drains at once, and              the grant's round trip puts four cycles or    cannot be shown by a test, see
+       its put reads A's row before A's write has                more between request and first read. The      below.
+       left its pending register, because put reads              rule is now in the specification, section 5.
+       take the bank first. The put carries the row's
+       old data.
+DR-17  With two-line or one-line puts a slice sends a  minor     The specification (section 11.4) derives the  ``make throughput`` runs the
+       put every 16 or 8 cycles, so 16 put entries               limit of each put length from an entry's      workload with one-line and
+       keep full rate only with completions far                  whole occupancy, and the interface            two-line puts at their limits, and
+       sooner than the 480 cycles stated for full                definition states 480, 224 and 96 cycles.     with full puts at 480 cycles.
+       puts. The stated one-line figure left out the
+       entry's time in the slice.
+DR-18  The top's IR-drop analysis loads the slice      serious   Sign-off loads each ``wcb_slice`` instance    Checked on the top's power report.
+       instances with no current, so the top's mesh              with the slice's own run's power.
+       is judged without the slices' power.
+=====  ==============================================  ========  ============================================  ==================================
+
+The runs that cover these cases, and the checks that were seen to fail on a
+bad input, are listed below. The review run is ``+test=review`` of the bench,
+and ``make bench-slots`` builds every bench run again with a checker bound to
+each slice's response pins. That checker stays out of the sign-off bench,
+which may not reach inside the design.
+
+===============================================  ====================================================
+Test or run                                      Result
+===============================================  ====================================================
+Review run on the RTL                            Pass, 5,555 cycles
+All 11 bench runs, each checking that every      Pass, 30 s together in ``make bench-verilator`` and
+host response is taken within 4,096 cycles       21 s in the sign-off command's bench check
+``make bench-four-state``                        Pass in all 11 runs
+``make bench-slots``                             Pass in all 11 runs. In the review run both slices
+                                                 of every column sent responses one cycle after the
+                                                 other's, in both orders
+RTL copy that offers both slices of a column     Fails: the scoreboard finds held ``GRANT``
+a slot in the same cycle                         messages lost or out of order in the review run,
+                                                 and the slot checker reports the offers
+Review run with the first credit in cycle 5      Fails: ``STATUS`` shows 3 credits held and the put
+                                                 of four beats is never sent. Cycle 6 passes
+Backpressure run with a host that waits for      Fails: a response waits 4,096 cycles, then the
+ingress (``+host_waits_ingress``)                ingress and the responses both stop
+``protocol_hrsp_waits_ingress``                  Fails with deadlock, as expected
+RTL copy without the pending-write gate          Passes the review, races, backpressure and first
+                                                 random runs
+``make throughput``                              Pass (``runs/throughput.rst``)
+===============================================  ====================================================
+
+Without the pending-write gate (DR-16) no test fails, because in one slice a
+pending write waits at most a few cycles for bank reads, while a put's first
+read follows its request by the grant's round trip. The gate is kept as the
+rule that the specification states, and a mutant of it can survive the bench.

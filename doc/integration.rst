@@ -60,12 +60,12 @@ slice holds 16 put entries until their completions return. A missing
 completion holds its entry for good, and a slice with all 16 entries held
 sends no more puts.
 
-The block sends one put beat per cycle with full 256-byte puts while every
-completion returns within 480 cycles of the put's first beat at ``fput_*``.
-Traffic that leaves lines uncombined, such as random lines or
-``COMBINE_EN`` low, produces one-line puts. Full rate then needs completions
-within about 96 cycles, as derived in the Denebola-WCB Specification, section
-11.4. Longer latency lowers the put rate and loses no data.
+The block sends one put beat per cycle while every completion returns within
+the latency limit of its put's length, counted from the put's first beat at
+``fput_*``: 480 cycles for full 256-byte puts, 224 for two-line puts and 96
+for one-line puts (Denebola-WCB Interface Definition, section 4.3). Traffic
+that leaves lines uncombined, such as random lines or ``COMBINE_EN`` low,
+produces one-line puts. Longer latency lowers the put rate and loses no data.
 
 The block holds at most 255 fabric credits, so the fabric port's credit pool
 for the block should not exceed 255 beats.
@@ -77,6 +77,28 @@ for the block should not exceed 255 beats.
 and the fabric port. The block drops its credits, its puts in flight and its
 open transactions in a core reset, and the neighbours must do the same so
 that both sides of each credit interface start afresh together.
+
+The fabric port must keep ``fput_credit`` low until cycle 16 after
+``core_rst_n`` rises, where cycle 0 is the first cycle with ``core_rst_n``
+high. This holds at power-up and after every core reset. The block's credit
+count leaves reset through the reset synchronizer and the reset pipeline, and
+counts credits from cycle 6, or cycle 7 when the rise just misses a
+``core_clk`` edge. A credit sent earlier is lost, and the block then holds
+fewer credits than the fabric port has granted until the next core reset. A
+fabric port with a pool of only a few puts can then hang. ``STATUS`` shows the
+credits that the block holds.
+
+2.4 Host responses
+------------------
+
+The link controller must take every host response within a bounded time,
+whatever ``ing_ready`` does. A slice takes its next ingress message only
+while its response queue has room, so a controller that waits for the block
+to accept an ingress message before it takes a response can stop both
+streams for good. Only a core reset then clears the block. The slices can
+have 64 ``SNOOP`` messages outstanding at the host (8 snoop entries in each
+of 8 slices), so the controller needs room for 64 ``SNP_RSP`` messages, with
+their data, that wait for ``ing_ready``.
 
 3. Reset sequencing
 ===================
@@ -109,12 +131,9 @@ fabric port together. The sequence is as follows.
    have finished.
 
 The block leaves reset a few cycles after ``core_rst_n`` rises, because the
-reset passes a synchronizer and the reset pipeline along the spine. A credit
-that reaches the block before its credit count leaves reset is lost, and the
-block then holds fewer credits than the fabric port has granted, for good. The
-Denebola-WCB Interface Definition does not state that delay in cycles. Until
-it does, the fabric port should hold its first credit after a core reset until
-``ing_ready`` has risen, when the block is certainly out of reset.
+reset passes a synchronizer and the reset pipeline along the spine. The
+fabric port therefore sends its first credit in cycle 16 or later, as
+section 2.3 states.
 
 3.3 Register reset
 ------------------
@@ -192,11 +211,13 @@ The block assumes the following of its neighbours.
 Neighbour                Assumption
 =======================  ====================================================================
 Host link controller     Holds ``ing_valid`` and its payload until accepted. Keeps at most 8
-                         requests outstanding. Sends ``SNP_RSP`` only for a ``SNOOP`` that
-                         the block sent, and ``EVICT`` only for owned lines. Resets with
-                         ``core_rst_n``.
-Fabric port              Returns one completion for each put, within 480 cycles for full
-                         rate. Grants at most 255 beats of credit. Resets with
+                         requests outstanding. Takes every host response within a bounded
+                         time, whatever ``ing_ready`` does. Sends ``SNP_RSP`` only for a
+                         ``SNOOP`` that the block sent, and ``EVICT`` only for owned lines.
+                         Resets with ``core_rst_n``.
+Fabric port              Returns one completion for each put, within the latency limit of
+                         its length for full rate. Grants at most 255 beats of credit, the
+                         first in cycle 16 after ``core_rst_n`` rises. Resets with
                          ``core_rst_n`` and drops a put cut short by it.
 NIC clock tile           Delivers ``core_clk`` at 1.0 GHz at the southwest corner, balanced
                          with the neighbours' port registers.

@@ -244,12 +244,20 @@ two beats and a put of one. A line that arrives for a block whose group is
 draining opens a new group. Two writes of the same line into one open group
 keep the later data.
 
-Each slice has 16 put entries, held from the put request until the put's
-completion. With full puts this sustains one beat per cycle for the block
-while every completion returns within 480 cycles of the put's first beat at
-``fput_*``. With one-line puts, as random lines give, the same holds while
-completions return within about 96 cycles. Longer latency lowers the put rate
-and loses no data.
+Each slice has 16 put entries, each held from the put request until the
+put's completion has been answered. With interleaved addresses the block
+sends one put beat per cycle while every completion returns within the
+latency below, counted from the put's first beat at ``fput_*`` to its
+``fcmp_valid``. Random lines and ``COMBINE_EN`` low give one-line puts.
+Longer latency lowers the put rate and loses no data.
+
+==================  ===============
+Put length          Latency limit
+==================  ===============
+Four lines          480 cycles
+Two lines           224 cycles
+One line            96 cycles
+==================  ===============
 
 4.4 Ordering
 ------------
@@ -311,8 +319,9 @@ outstanding at the block, counted from the      whose 8 parking entries fill sta
 ingress handshake until the ``hrsp``            input, and can deadlock
 handshake of their ``GRANT`` or ``CMP``
 Each put gets exactly one completion            A missing one holds its entry for ever
-Completion within 480 cycles of the put's       Put rate falls below one beat per cycle
-first beat, for full rate
+Completion within the latency limit of          Put rate falls below one beat per cycle
+section 4.3 for the put's length, for full
+rate
 ``core_rst_n`` also resets the link             Credits and transfers of both sides start
 controller and the fabric port                  afresh together
 Fabric credits outstanding at most 255          Credits beyond 255 are lost
@@ -327,6 +336,14 @@ no ``EVICT`` or ``SNP_RSP`` behind it           one that the parked requests wai
 At power-up, ``reg_rst_n`` is low for at least  The register crossing can perform one
 4 ``reg_clk`` edges before ``core_rst_n``       phantom access
 rises
+``fput_credit`` stays low until cycle 16 after  A credit before cycle 6 is lost for good,
+``core_rst_n`` rises, where cycle 0 is the      and one before cycle 7 when the synchronizer
+first cycle with ``core_rst_n`` high            misses the rise
+The link controller takes every host response   Deadlock. A slice takes its next ingress
+within a bounded time, whatever ``ing_ready``   message only while its response queue has
+does, and has room for the ``SNP_RSP`` of 64    room, so a controller that waits for
+outstanding ``SNOOP`` messages (8 snoop         ``ing_ready`` before it takes a response
+entries in each of the 8 slices)                stops both streams
 ==============================================  ============================================
 
 6. Resets
@@ -339,9 +356,10 @@ rises
 the block and must stay low for at least 8 ``core_clk`` edges. From the eighth
 edge after it falls until the core domain leaves reset, ``ing_ready``,
 ``hrsp_valid`` and ``fput_valid`` are low, and fabric credits and completions
-that arrive are discarded. Every directory entry, combining group, put entry,
-snoop entry, parking entry, queue, credit and counter of the core domain is
-cleared. After the reset each slice writes its 256 directory rows invalid, and
+that arrive are discarded. The fabric port sends no credit before cycle 16
+after ``core_rst_n`` rises (section 5). Every directory entry, combining
+group, put entry, snoop entry, parking entry, queue, credit and counter of the
+core domain is cleared. After the reset each slice writes its 256 directory rows invalid, and
 ``ing_ready`` stays low until every slice has finished (about 260 cycles). The
 ``READY`` bit of ``STATUS`` rises at the same time.
 

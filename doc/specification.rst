@@ -94,6 +94,17 @@ register domain is in reset, ``reg_ack`` is low.
 and the fabric port. Both neighbours therefore drop their outstanding
 transfers and restart the credit exchange with the block.
 
+The fabric credit count leaves reset later than ``core_rst_n`` rises,
+because the reset passes the two synchronizer stages and the four stages of
+the reset pipeline to the east end, and the credit input register follows.
+Counting the first cycle with ``core_rst_n`` high as cycle 0, the first credit
+that is counted is the one high in cycle 6. When the rise comes too close to
+a ``core_clk`` edge for the synchronizer, it is cycle 7. A credit before then
+is lost, and the block holds fewer credits than the fabric port has granted
+until the next core reset. The Denebola-WCB Interface Definition, section 5,
+therefore keeps the fabric port's first credit to cycle 16 or later, which
+leaves 9 cycles for a longer reset path.
+
 A reset of the core domain alone clears the core logic of both levels and
 leaves the register port idle. Combining groups, put, snoop and parking
 entries, queues, credits, counters and registers are cleared. The directory
@@ -223,6 +234,14 @@ the integration rule of the Denebola-WCB Interface Definition, section 5. The
 testbench's driver checks it, and the block counts a request accepted beyond
 it as a protocol error. Section 11.4 shows why 8 parking entries then suffice.
 
+Rule 5 also needs the link controller to take host responses without waiting
+for ``ing_ready``. A slice takes its next message only while its response
+queue has room, so a controller that holds ``hrsp_ready`` low until the block
+takes an ingress message can stop both streams. The interface definition's
+integration rules state this, with room at the controller for the
+``SNP_RSP`` of the 64 ``SNOOP`` messages that the slices' snoop entries allow
+at the host.
+
 4.3 Model checking
 ------------------
 
@@ -263,8 +282,12 @@ The data bank is line-address bit 0, and the data row is {group, line-address
 bit 1}, so 32 groups would fill the 64 rows and the 24 of this build use 48. Consecutive lines of a block alternate
 banks. A put read takes priority over an ingress write, because the egress
 fixes when each beat leaves. A write that loses waits in one of its bank's two
-pending registers. A slice fed only lines of one bank while it drains that
-bank can stall its input (Denebola-WCB Interface Definition, section 4.5).
+pending registers. The put unit requests no put for a group while one of the
+group's lines still waits in a pending register, so a put never reads a row
+before its write. The grant's round trip also puts at least four cycles
+between a put's request and its first read. A slice fed only lines of one
+bank while it drains that bank can stall its input (Denebola-WCB Interface
+Definition, section 4.5).
 
 The kit ships no model for ``fakeram7_64x256``, and its model of
 ``fakeram_256x128`` ORs each write into the old row. The project's
@@ -625,7 +648,7 @@ Item                        Count   Bound that it meets
 Input credits per slice     4       one aligned block at one line per cycle
 Directory queue entries     16      a run of 32 lines into one slice at 0.5 changes
                                     per cycle
-Put entries                 16      fabric completion latency with full puts
+Put entries                 16      fabric completion latency of each put length
 Snoop entries               8       forwarded recalls within the 8-request rule
 Parking entries             8       the 8-request rule
 Pending writes per bank     2       a read burst of two cycles on one bank
@@ -648,16 +671,35 @@ three such streams leave 4 and 6. With addresses interleaved over the slices
 a slice sees 4 lines in 32 cycles, or 0.125 changes per cycle. A slice fed
 above 0.5 changes per cycle on average fills the queue and stalls its input.
 
-Put entries. With full puts the block sends one 4-beat put per 4 cycles, so
-each slice sends one per 32 cycles. An entry is held from the put request
-until its completion, and 16 entries therefore allow 16 x 32 = 512 cycles of
-entry life. The Denebola-WCB Interface Definition, section 4.3, gives 480
-cycles from the put's first beat at ``fput_*`` to its completion. The other 32
-cycles cover the request, the grant, the beats' path to the port and the
-completion's path back to the slice. One-line puts (``COMBINE_EN`` low, or
-lines that age out alone) leave a slice once per 8 cycles, so 16 entries allow
-128 cycles of entry life and full rate needs completions within about 96
-cycles. Longer latency lowers the put rate and loses no data.
+Put entries. An entry is taken when the put unit requests the put and is
+free again in the cycle after the slice has answered the put's completion
+with one ``CMP`` per line. With interleaved addresses each slice receives one
+line in 8 cycles, so a slice whose puts carry n lines sends one put in 8n
+cycles. Its 16 entries keep up while an entry's whole occupancy is at most
+16 x 8n = 128n cycles. The occupancy is the fabric latency, from the put's
+first beat at ``fput_*`` to its ``fcmp_valid``, plus the slice's own share.
+That share is 12 cycles for the request, the grant, the bank read, the merge
+chain and the free cycle, and 5 + n cycles or more from the completion at the
+port to the release. The ``CMP`` generator runs only in cycles without a
+directory decision and with room in the response queue, so the second part
+grows when requests and responses share the slice. The latency limits of the
+Denebola-WCB Interface Definition, section 4.3, allow 32 cycles for the
+slice's share, as the table shows.
+
+==========  ================  ===============  =====================  ===============
+Put length  Puts of a slice   Occupancy bound  Limit, 32-cycle share  Measured limit
+==========  ================  ===============  =====================  ===============
+One line    every 8 cycles    128 cycles       96 cycles              110 cycles
+Two lines   every 16 cycles   256 cycles       224 cycles             237 cycles
+Four lines  every 32 cycles   512 cycles       480 cycles             489 cycles
+==========  ================  ===============  =====================  ===============
+
+The measured limit is the longest fabric latency at which the sustained
+workload still sends at least 999 beats per 1,000 cycles, recorded with the
+throughput runs in ``runs/``. The slice's share there was 18, 19 and 23
+cycles. Longer latency lowers the put rate and loses no data. Random lines and
+``COMBINE_EN`` low give one-line puts, so they keep full rate only with a
+fabric that answers within 96 cycles.
 
 Snoop entries. A forwarded ``SNOOP`` that finds its line owned holds a snoop
 entry and stays outstanding until its ``CMP``, which follows the entry's
