@@ -204,7 +204,9 @@ RTL copy without the pending-write gate          Passes the review, races, backp
 ``make throughput``                              Pass (``runs/throughput.rst``)
 ===============================================  ====================================================
 
-Without the pending-write gate (DR-16) no test fails, because in one slice a
-pending write waits at most a few cycles for bank reads, while a put's first
-read follows its request by the grant's round trip. The gate is kept as the
+Without the pending-write gate (DR-16) no test fails. A probe build of that
+copy, which is not part of the project, counted no bank read of a row with a
+pending write in the review, races, backpressure, first random and workload
+runs. A placed write waited at most 2 cycles for the bank, while a put's
+first read came at least 4 cycles after its request. The gate is kept as the
 rule that the specification states, and a mutant of it can survive the bench.
