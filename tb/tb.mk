@@ -11,7 +11,7 @@ endif
 
 TB_BUILD   := build/tb
 TB_SOURCES := tb/wcb_tb_pkg.sv tb/wcb_tb.sv
-TB_DEPENDS := $(wildcard tb/*.sv)
+TB_DEPENDS := $(wildcard tb/*.sv tb/*.svh)
 TB_CELLS   := tb/ICGx1_ASAP7_75t_L.sv
 TB_MACROS  := macros/fakeram_256x128.v macros/fakeram7_64x256.v
 TB_RTL     ?= $(sort $(wildcard rtl/*.v rtl/*.sv))

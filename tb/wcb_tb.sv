@@ -1410,6 +1410,8 @@ module wcb_tb;
         dirty_percent = 50;
     endtask
 
+`include "wcb_seq_slice.svh"
+
     // Victim recall crossing EVICTs of every line of the set
     task automatic race_crossing_victim();
         fill_set(6, 100, 360);
@@ -1849,6 +1851,7 @@ module wcb_tb;
         completion_latency = 120;
         start_block(1'b1);
         if (race_selected("counterexamples")) race_counterexamples();
+        slice_sequences();
         if (race_selected("dr3")) race_dr3();
         if (race_selected("dr2")) race_dr2();
         if (race_selected("crossing_victim")) race_crossing_victim();
