@@ -42,7 +42,8 @@
     // closed groups until every group of the table is in use. The lines come
     // block by block on consecutive cycles, so most groups open with a line
     // that the next line of its block follows at once. The two passes start
-    // at different positions, so each group opens with two positions.
+    // at different positions, so each group opens with two positions. Each
+    // slice runs on its own.
     task automatic slice_combine_off();
         bit [39:0] line;
         int        lines_sent[bit [37:0]];
@@ -50,16 +51,19 @@
 
         set_control(32'h0000_2000);
         put_log.delete();
-        for (int pass = 0; pass < 2; pass++) begin
-            completions_held = 1'b1;
-            for (int position = 3 - pass; position < 40 + pass; position++) begin
-                line = block_line(0, 2400 + 20 * pass + position / 4, position % 4);
-                lines_sent[line[39:2]]++;
-                void'(send_evict(line));
+        for (int slice = 0; slice < SLICES; slice++) begin
+            for (int pass = 0; pass < 2; pass++) begin
+                completions_held = 1'b1;
+                for (int position = 3 - pass; position < 40 + pass; position++) begin
+                    line = block_line(slice, 2400 + 20 * pass + position / 4, position % 4);
+                    lines_sent[line[39:2]]++;
+                    void'(send_evict(line));
+                end
+                wait_traffic_idle();
+                wait_cycles(60);
+                completions_held = 1'b0;
+                wait_quiet(5000, "combining off");
             end
-            wait_cycles(200);
-            completions_held = 1'b0;
-            wait_quiet(5000, "combining off");
         end
 
         foreach (put_log[i]) begin
