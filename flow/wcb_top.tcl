@@ -123,12 +123,21 @@ set pdn(m5_width)   0.12
 set pdn(m5_spacing) 0.072
 set pdn(m5_pitch)   10.8
 set pdn(m5_offset)  0.3
+# The M8 and M9 mesh carries the slices' current too (about 50 mW each), and
+# sign-off reads 0.4 ohm a square on both layers. At 1.6 um on a 21.6 um pitch
+# the mesh dropped 6.3% (VDD) and 7.1% (VSS), most of it as current running
+# sideways in the slices' M6 straps between stacks 21.6 um apart. M9 takes
+# the widest allowed 2 um, 1 um apart as wide metal must be, on a 6 um pitch,
+# so each pad feeds two or three straps and every slice strap gets a stack
+# each 6 um. M8 stays sparse, because its stacks to M5 take M6 and M7 tracks
+# in the spine (a dense M8 raised the global route's overflow after repair
+# from 3,605 to 6,244 tracks).
 set pdn(m8_width)   1.6
 set pdn(m8_spacing) 1.6
 set pdn(m8_pitch)   21.6
-set pdn(m9_width)   1.6
-set pdn(m9_spacing) 1.6
-set pdn(m9_pitch)   21.6
+set pdn(m9_width)   2.0
+set pdn(m9_spacing) 1.0
+set pdn(m9_pitch)   6.0
 set pdn(m8_m9_cut)  0.114
 set pdn(stack_cut)  {0.34 0.114}
 
