@@ -6,7 +6,9 @@
 # Threads
 # ------------------------------------------------------------------------------
 
-THREADS       ?= 8
+# Layouts repeat exactly only at one thread count, and the signed-off ones
+# were made at 6.
+THREADS       ?= 6
 SYNTH_THREADS ?= $(THREADS)
 
 # ------------------------------------------------------------------------------
