@@ -40,7 +40,7 @@ $(1)/route.done: $(1)/route.hash
 	$$(call run_stage,$(1)/logs/13_route,env $(3) $(PNR_RUN) flow/route_detail.tcl)
 	@touch $$@
 
-$(1)/final.hash: flow/finish.tcl flow/$(2).tcl $(BACKEND_FILES) $(1)/route.hash FORCE | $(1)/route.done
+$(1)/final.hash: flow/finish.tcl flow/vt_swap.tcl flow/$(2).tcl $(BACKEND_FILES) $(1)/route.hash FORCE | $(1)/route.done
 	$$(update_hash)
 $(1)/final.done: $(1)/final.hash
 	$$(call run_stage,$(1)/logs/14_final,env $(3) $(PNR_RUN) flow/finish.tcl)

@@ -6,6 +6,10 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/backend.tcl
 load_with_tree 11_route extracted {SS TT FF}
 
+if {[info exists vt_swap(setup_margin)]} {
+    source $::env(FLOW_DIR)/vt_swap.tcl
+}
+
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------

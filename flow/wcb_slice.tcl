@@ -167,6 +167,13 @@ set route(top_layer)        M6
 # Finishing
 # ------------------------------------------------------------------------------
 
+# Port input ends within a few ps of setup at SS after routing trade hold
+# buffers for SLVT twins while hold at FF stays 8 ps in hand, because
+# sign-off reads those ends about 1 ps worse in setup and up to 4 ps worse
+# in hold than the router does.
+set vt_swap(setup_margin) 5
+set vt_swap(hold_margin)  8
+
 # Fill comes in both flavours, because the placer keeps the implant of each
 # gap equal to that of its neighbours.
 set finish(fill) {
