@@ -504,6 +504,25 @@ because the spine's rows use it for local wiring and its resistance is more
 than twice that of M4. If the top's first global route overflows in the
 spine, the spine is widened before anything else is changed.
 
+7.6 Outlines at RTL freeze
+--------------------------
+
+The RTL is frozen at the commit that declares it in the README. Both outlines
+are fixed from that point, and a later RTL change needs a reason from a
+report, a review or a failing test. The frozen outlines are listed below.
+
+==========  =======================  ============  ===========  ==============
+Level       Outline                  Aspect        Die area     Utilization
+==========  =======================  ============  ===========  ==============
+wcb_slice   193.536 x 140.400 um     1.38:1        27,172 um2   54% at start
+wcb_top     833.328 x 379.350 um     2.20:1        316,123 um2  spine logic
+==========  =======================  ============  ===========  ==============
+
+The slice outline was set from the first synthesis (35,296 cells at
+``COMBINE_GROUPS`` = 24) at 54% starting utilization with its SRAMs. The top
+outline follows from four columns of slices, 11.664 um channels, 12.096 um
+margins and a 74.25 um spine.
+
 8. Clocking
 ===========
 
