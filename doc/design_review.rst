@@ -170,9 +170,10 @@ DR-17  With two-line or one-line puts a slice sends a  minor     The specificati
        sooner than the 480 cycles stated for full                definition states 480, 224 and 96 cycles.     with full puts at 480 cycles.
        puts. The stated one-line figure left out the
        entry's time in the slice.
-DR-18  The top's IR-drop analysis loads the slice      serious   Sign-off loads each ``wcb_slice`` instance    Checked on the top's power report.
-       instances with no current, so the top's mesh              with the slice's own run's power.
-       is judged without the slices' power.
+DR-18  The top's IR-drop analysis loads the slice      serious   Sign-off loads each ``wcb_slice`` instance    Top sign-off of run 12: 397 mW in
+       instances with no current, so the top's mesh              with the slice's own run's power. With it     all, 8 x 47.0 mW of it in the
+       is judged without the slices' power.                      the first grid dropped 6.3% and 7.1%, and     slices. Still open at 4.1% (VDD)
+                                                                 M9 was widened (``runs/full_pass.rst``).      and 4.3% (VSS) against 2%.
 =====  ==============================================  ========  ============================================  ==================================
 
 The runs that cover these cases, and the checks that were seen to fail on a

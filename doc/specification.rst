@@ -580,6 +580,27 @@ Total          3%
 Each SRAM counts 5 mW in the analysis, which is 25 mW per slice and 200 mW for
 the block. The cells' power comes from the activity of the sustained workload.
 
+The top's analysis is fed at the chip's supply bumps, which stand over the
+block on a square grid of 50 um for each rail, with 16 um pads. The VSS grid
+is offset from the VDD grid by 25 um in both axes. Each bump feeds every M9
+strap of its net under its pad, at three points 6 um apart along the strap.
+The straps of both levels are listed below.
+
+=========  ======  =========  ==========  ===========================================
+Layer      Level   Width      Pitch       Purpose
+=========  ======  =========  ==========  ===========================================
+M1, M2     both    0.018 um   row         cell rails
+M5         slice   0.12 um    5.4 um      rails to M6, SRAM supply pins below
+M6         slice   0.288 um   5.4 um      block power pins
+M5         top     0.12 um    10.8 um     spine rails to M8
+M8         top     1.6 um     21.6 um     horizontal mesh, sparse to spare the
+                                          spine's M6 and M7 tracks
+M9         top     2.0 um     6.0 um      vertical mesh under the bumps, stacked
+                                          down to every crossing slice M6 strap
+=========  ======  =========  ==========  ===========================================
+
+The pitch is that of each net, and the two nets' straps alternate.
+
 10. Scan and clock gating
 =========================
 

@@ -26,4 +26,6 @@ Run  Level       Stage reached    WNS     TNS    Hold    Overflow  DRC    Area  
 10   wcb_top     route            +53.8   0      +8.6    264       0      8,733   a7bf2b8
 11   wcb_slice   hand-off         +0.2    0      +7.9    5         0      9,124   6dba129
 11   wcb_top     hand-off         +75.5   0      +10.9   553       0      8,199   6dba129
+12   wcb_slice   sign-off         +4.5    0      +7.5    5         0      9,124   2d30061
+12   wcb_top     sign-off         +63.2   0      +9.8    491       2,169  8,236   2d30061
 ===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======
