@@ -2,9 +2,9 @@
 .. top_route.rst  Clock trunk, routing and sign-off of the top
 .. ============================================================================
 
-=========================================
+==========================================
 Run 6: Top clock trunk, route and sign-off
-=========================================
+==========================================
 
 1. Run
 ======
@@ -29,7 +29,7 @@ tried on the placed top and dropped:
 Tree                                         Result at SS (estimated wires)
 ===========================================  ==========================================
 Slices balanced by the tree builder          slice pins 375 to 428 ps, flops to 747 ps
-Slices on a tree of their own               slice pins at 474 ps on that tree, 215 ps
+Slices on a tree of their own                slice pins at 474 ps on that tree, 215 ps
                                              later than the spine flops allow
 Slices balanced, BUFx16f and BUFx24 added    slice pins 380 to 392 ps, flops to 699 ps
 ===========================================  ==========================================
