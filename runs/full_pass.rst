@@ -186,7 +186,12 @@ The four misses have three causes.
   M8 strap is wide, and where it runs from a slice's M6 strap to a 2 um M9
   strap, its M7 pad is 2 um wide. Both layers allow 640 nm across. The via
   arrays need a cap on their rows and columns (``add_pdn_connect -max_rows``
-  and ``-max_columns``), and the fewer cuts then count in IR drop.
+  and ``-max_columns``), and the fewer cuts then count in IR drop. A trial
+  of the top's grid stage with 2 rows on the M5 to M8 stacks and 2 columns
+  on the M6 to M9 stacks left no M6 or M7 pad wider than 0.628 um across,
+  where the run 12 grid had 1,870 M6 and 26,572 M7 pads over 0.64 um (an
+  own count over the supply vias' shapes, not the deck). That trial was not
+  routed or signed off.
 
 Both misses stand in ``signoff/pending``.
 
