@@ -202,4 +202,26 @@ Both misses stand in ``signoff/pending``.
 HOME. It rebuilt both levels on 6 threads to layouts equal to those above
 (the top's final DEF byte for byte, both final reports identical), and its
 slice run ended ``SIGNOFF PASS wcb_slice: 27 passed``, with the record
-compared this time. Its top run had not ended when this record was written.
+compared this time. Its summary, after 124 minutes, follows.
+
+.. code-block:: text
+
+   PASS  slice-handoff          see build/signoff/parts/slice-handoff.log
+   PASS  top-handoff            see build/signoff/parts/top-handoff.log
+   PASS  signoff-slice          SIGNOFF PASS wcb_slice: 27 passed; ...
+   FAIL  signoff-top            SIGNOFF FAIL wcb_top (not signed off): 24 passed;
+                                failed: equiv, rtl, ir, drc, record; ...
+   PASS  check-flat-timing      FLAT PASS: setup and hold met in 4 sessions
+   PASS  check-insertion        INSERTION PASS: latest arrival within 600 ps and spread within 100 ps at SS, FF
+   PASS  check-scan-slice       SCAN PASS: 4 chains shift their pattern after exactly their length
+   PASS  check-scan-top         SCAN PASS: 16 chains shift their pattern after exactly their length
+   PASS  check-slvt             SLVT PASS
+   PASS  check-floorplan-slice  CHECK PASS
+   PASS  check-floorplan-top    CHECK PASS
+   PASS  check-reset-x          RESET-X PASS: no unknown control output from core_clk edge 8 to 484 (484.5 ns)
+   SIGNOFF NOT MET: see build/signoff/parts
+
+The top's run there failed as the main run did, and also on ``record``,
+because that commit's ``runs/signoff.csv`` had no row of the top yet (the
+main run wrote it afterwards). Its ``equiv`` and ``rtl`` stopped on the
+configuration error that commit 9599352 corrects.
