@@ -35,3 +35,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze: 193.536 x 140.400 um, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 27172
+max = 27173

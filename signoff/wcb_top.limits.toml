@@ -93,3 +93,9 @@ min = 999
 [[goal]]
 figure = "bench_snoop_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: 833.328 x 379.350 um, about 2.2:1
+[[goal]]
+figure = "die_area_um2"
+min = 316122
+max = 316124
