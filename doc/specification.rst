@@ -563,7 +563,8 @@ synchronizers. In ``shift`` mode both trees run at 10 ns.
 
 The partition grid uses M1 and M2 rails and M5 and M6 straps, and its M6
 straps are the block power pins. The top grid is an M8 and M9 mesh with via
-stacks down to the slices' M6 straps and to the spine's rows. The SRAMs'
+stacks down to the spine's rows; over each slice it adds M7 and dense M8
+straps, which join the slices' M6 straps at every crossing. The SRAMs'
 supply rails on M4 are reached from the M5 straps above them.
 
 The static IR-drop limit of 3% per rail is split between the levels, because
@@ -593,10 +594,14 @@ M1, M2     both    0.018 um   row         cell rails
 M5         slice   0.12 um    5.4 um      rails to M6, SRAM supply pins below
 M6         slice   0.288 um   5.4 um      block power pins
 M5         top     0.12 um    10.8 um     spine rails to M8
-M8         top     1.6 um     21.6 um     horizontal mesh, sparse to spare the
-                                          spine's M6 and M7 tracks
-M9         top     2.0 um     6.0 um      vertical mesh under the bumps, stacked
-                                          down to every crossing slice M6 strap
+M8         top     1.6 um     21.6 um     horizontal mesh over spine and
+                                          channels, sparse to spare the spine's
+                                          M6 and M7 tracks
+M7         top     0.544 um   6.0 um      over the slices only, down to every
+                                          crossing slice M6 strap
+M8         top     2.0 um     6.0 um      over the slices only, sideways
+                                          between the M9 straps
+M9         top     2.0 um     6.0 um      vertical mesh under the bumps
 =========  ======  =========  ==========  ===========================================
 
 The pitch is that of each net, and the two nets' straps alternate.

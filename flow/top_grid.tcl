@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # Rails on M1 and M2 feed the spine and channel rows, M5 straps lift them, and
-# the M8 and M9 mesh spans the die. The slices' M6 straps join the M9 straps
-# that cross them by via stacks.
+# M8 and M9 straps span the die. Over each slice a mesh of its own, M7 and a
+# dense M8, joins the slice's M6 straps to every M9 strap that crosses it.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $pdn(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn(rail_width) -followpins
@@ -19,9 +19,22 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Via stacks and M8 to M9 vias at the default cut pitch break the deck's
 # spacing on V6 and V8. A pitch of 0.34 um across and 0.114 um along suits
 # both.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(stack_cut)
+# A stack's M6 and M7 pads take the size of the crossing unless capped, and
+# over 0.64 um they break the width rule; two rows keep them under it.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(stack_cut) -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(m8_m9_cut)
 
+# The core grid leaves M8 off the slices. Their own M8 straps, 2 um wide on
+# both nets with 1 um between, carry current sideways between the M9 straps
+# that the bumps feed and the rest, a job the slices' 0.288 um M6 straps did
+# before. M7 straps drop it to the M6 straps at each crossing, which keeps
+# every M6 and M7 pad to the width of a strap.
 define_pdn_grid -name slices -macro -cells $floorplan(block_master) -voltage_domains CORE \
     -halo [list $macro(halo) $macro(halo) $macro(halo) $macro(halo)]
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $pdn(stack_cut)
+add_pdn_stripe -grid slices -layer M7 -width $pdn(slice_m7_width) -spacing $pdn(slice_m7_spacing) \
+    -pitch $pdn(slice_m7_pitch) -offset $pdn(slice_m7_offset) -snap_to_grid
+add_pdn_stripe -grid slices -layer M8 -width $pdn(slice_m8_width) -spacing $pdn(slice_m8_spacing) \
+    -pitch $pdn(slice_m8_pitch) -offset $pdn(slice_m8_offset)
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn(stack_cut)
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch $pdn(stack_cut)
+add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch $pdn(m8_m9_cut)

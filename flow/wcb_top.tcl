@@ -132,7 +132,9 @@ set pdn(m5_offset)  0.3
 # so each pad feeds two or three straps and every slice strap gets a stack
 # each 6 um. M8 stays sparse, because its stacks to M5 take M6 and M7 tracks
 # in the spine (a dense M8 raised the global route's overflow after repair
-# from 3,605 to 6,244 tracks).
+# from 3,605 to 6,244 tracks). Over the slices, where the core grid has no
+# M8, the slice grid adds dense M8 and M7 straps (grid estimate: 4.1% drop
+# with the slices' M6 as the only sideways layer, 1.7% with them).
 set pdn(m8_width)   1.6
 set pdn(m8_spacing) 1.6
 set pdn(m8_pitch)   21.6
@@ -141,6 +143,14 @@ set pdn(m9_spacing) 1.0
 set pdn(m9_pitch)   6.0
 set pdn(m8_m9_cut)  0.114
 set pdn(stack_cut)  {0.34 0.114}
+set pdn(slice_m7_width)   0.544
+set pdn(slice_m7_spacing) 2.456
+set pdn(slice_m7_pitch)   6.0
+set pdn(slice_m7_offset)  1.5
+set pdn(slice_m8_width)   2.0
+set pdn(slice_m8_spacing) 1.0
+set pdn(slice_m8_pitch)   6.0
+set pdn(slice_m8_offset)  1.0
 
 # ------------------------------------------------------------------------------
 # Placement
