@@ -3,7 +3,7 @@
 # check_flat.py  Flat timing and clock arrival over both levels
 # ==============================================================================
 
-"""Flat timing and core clock arrival over both routed levels."""
+"""Flat timing and core clock arrival over both routed levels, on the sign-off extraction."""
 
 import argparse
 import os
@@ -27,6 +27,7 @@ class CheckError(Exception):
 
 def run_session(args, mode, corner, clock):
     name = f"{mode}_{corner}"
+    top_spef, block_spef = args.spef[corner]
     report = os.path.join(args.work, f"{name}.rpt")
     log = os.path.join(args.work, f"{name}.log")
     if os.path.exists(report):
@@ -40,9 +41,9 @@ def run_session(args, mode, corner, clock):
         "FLAT_CORNER": corner,
         "FLAT_BLOCK": args.block,
         "FLAT_TOP_NETLIST": os.path.abspath(args.top_netlist),
-        "FLAT_TOP_SPEF": os.path.abspath(args.top_spef),
+        "FLAT_TOP_SPEF": os.path.abspath(top_spef),
         "FLAT_BLOCK_NETLIST": os.path.abspath(args.block_netlist),
-        "FLAT_BLOCK_SPEF": os.path.abspath(args.block_spef),
+        "FLAT_BLOCK_SPEF": os.path.abspath(block_spef),
         "FLAT_REPORT": os.path.abspath(report),
         "FLAT_CLOCK": clock,
         "FLAT_EXTRA": os.path.abspath(args.extra) if args.extra else "",
@@ -80,6 +81,30 @@ def number(pattern, text, what):
     if not match:
         raise CheckError(f"no {what} in the report")
     return match.groups()
+
+
+# ------------------------------------------------------------------------------
+# Sign-off extraction
+# ------------------------------------------------------------------------------
+
+def signoff_spef(folder, design, corner, netlist):
+    path = os.path.join(folder, f"{corner}.spef")
+    if not os.path.isdir(folder):
+        raise CheckError(f"no sign-off extraction of {design}: {folder} does not exist")
+    if not os.path.isfile(path):
+        raise CheckError(f"no sign-off extraction of {design} at {corner}: {path} does not exist")
+    with open(path) as handle:
+        head = handle.read(4096)
+    match = re.search(r'^\*DESIGN "([^"]*)"', head, re.M)
+    if not match:
+        raise CheckError(f"{path} has no *DESIGN line")
+    if match.group(1) != design:
+        raise CheckError(f"{path} is the extraction of {match.group(1)}, not of {design}")
+    # A SPEF older than its netlist was extracted from an earlier layout and
+    # would still annotate most nets, so it is refused by its time stamp.
+    if os.path.getmtime(path) < os.path.getmtime(netlist):
+        raise CheckError(f"{path} is older than {netlist}, so it is the extraction of an earlier layout")
+    return path
 
 
 # ------------------------------------------------------------------------------
@@ -263,9 +288,9 @@ def main():
     parser.add_argument("--design", default="wcb_top")
     parser.add_argument("--block", default="wcb_slice")
     parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--top-parasitics", required=True, help="folder of the top's sign-off SPEF per corner")
     parser.add_argument("--block-netlist", required=True)
-    parser.add_argument("--block-spef", required=True)
+    parser.add_argument("--block-parasitics", required=True, help="folder of the block's sign-off SPEF per corner")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--clock", default="core_clk")
@@ -279,13 +304,25 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
     label = "FLAT" if args.check == "timing" else "INSERTION"
-    missing = [path for path in (args.top_netlist, args.top_spef, args.block_netlist, args.block_spef, args.script)
+    missing = [path for path in (args.top_netlist, args.block_netlist, args.script)
                + ((args.extra,) if args.extra else ()) if not os.path.isfile(path)]
     if missing:
         print(f"{label} FAIL: missing {', '.join(missing)}")
         return 1
-    print(f"Top:   {args.top_netlist}, {args.top_spef}")
-    print(f"Block: {args.block_netlist}, {args.block_spef}")
+
+    # The router's own SPEF is never read in place of a missing one.
+    args.spef = {}
+    try:
+        for corner in args.corners:
+            args.spef[corner] = (signoff_spef(args.top_parasitics, args.design, corner, args.top_netlist),
+                                 signoff_spef(args.block_parasitics, args.block, corner, args.block_netlist))
+    except CheckError as error:
+        print(f"{label} FAIL: {error}")
+        return 1
+    print(f"Top:   {args.top_netlist}")
+    print(f"Block: {args.block_netlist}")
+    for corner in args.corners:
+        print(f"{corner}:    sign-off extraction {args.spef[corner][0]}, {args.spef[corner][1]}")
     if args.extra:
         print(f"Extra: {args.extra}")
 

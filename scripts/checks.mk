@@ -21,6 +21,10 @@ CHECK_BUILD ?= build
 CHECK_SLICE  = $(CHECK_BUILD)/wcb_slice
 CHECK_TOP    = $(CHECK_BUILD)/wcb_top
 
+# Output of the sign-off runs of that build, whose extraction the flat
+# sessions read
+CHECK_SIGNOFF ?= $(CHECK_BUILD)/signoff
+
 # ------------------------------------------------------------------------------
 # Cell models from Liberty
 # ------------------------------------------------------------------------------
@@ -115,19 +119,22 @@ check-scan: check-scan-slice check-scan-top
 # Flat timing of both levels
 # ------------------------------------------------------------------------------
 
-# Both routed netlists are linked as one design, with each level's own
-# parasitics, one corner a session, on 4 threads.
-FLAT_DIR        ?= $(CHECKS_DIR)/flat
-FLAT_MODES      ?= func shift
-FLAT_CORNERS    ?= SS FF
-FLAT_BLOCK_SPEF ?= $(CHECK_SLICE)/pnr/final.spef
-FLAT_EXTRA      ?=
+# Both routed netlists are linked as one design, one corner a session, on 4
+# threads. Each session reads the sign-off extraction of its corner for both
+# levels (<level>/parasitics/SS.spef or FF.spef under CHECK_SIGNOFF), and
+# the check fails where one is missing. The router's SPEF is not read.
+FLAT_DIR              ?= $(CHECKS_DIR)/flat
+FLAT_MODES            ?= func shift
+FLAT_CORNERS          ?= SS FF
+FLAT_TOP_PARASITICS   ?= $(CHECK_SIGNOFF)/wcb_top/parasitics
+FLAT_BLOCK_PARASITICS ?= $(CHECK_SIGNOFF)/wcb_slice/parasitics
+FLAT_EXTRA            ?=
 FLAT_RUN = python3 scripts/check_flat.py --pnr-run "$(PNR_RUN)" --script scripts/flat_timing.tcl \
-           --top-netlist $(CHECK_TOP)/pnr/final.v --top-spef $(CHECK_TOP)/pnr/final.spef \
-           --block-netlist $(CHECK_SLICE)/pnr/final.v --block-spef $(FLAT_BLOCK_SPEF) \
+           --top-netlist $(CHECK_TOP)/pnr/final.v --top-parasitics $(FLAT_TOP_PARASITICS) \
+           --block-netlist $(CHECK_SLICE)/pnr/final.v --block-parasitics $(FLAT_BLOCK_PARASITICS) \
            --corners $(FLAT_CORNERS) $(if $(FLAT_EXTRA),--extra $(FLAT_EXTRA))
 
-check-flat-timing check-insertion check-flat-timing-case check-insertion-case: THREADS = 4
+check-flat-timing check-insertion check-flat-timing-case check-flat-spef-case check-insertion-case: THREADS = 4
 
 check-flat-timing:
 	$(FLAT_RUN) --check timing --modes $(FLAT_MODES) --work $(FLAT_DIR)/timing
@@ -213,12 +220,12 @@ check-scan-top-case: $(CELL_MODELS)
 # block's parasitics are read at the path of each copy.
 check-flat-timing-case:
 	@rm -rf $(CHECKS_DIR)/flat_case
-	@mkdir -p $(CHECKS_DIR)/flat_case
-	@python3 tests/cases/flat_heavy_net.py --spef $(CHECK_SLICE)/pnr/final.spef \
-		--out $(CHECKS_DIR)/flat_case/wcb_slice.spef > $(CHECKS_DIR)/flat_case/case.log
+	@mkdir -p $(CHECKS_DIR)/flat_case/wcb_slice
+	@python3 tests/cases/flat_heavy_net.py --spef $(FLAT_BLOCK_PARASITICS)/SS.spef \
+		--out $(CHECKS_DIR)/flat_case/wcb_slice/SS.spef > $(CHECKS_DIR)/flat_case/case.log
 	@cat $(CHECKS_DIR)/flat_case/case.log
 	@net=$$(sed -n 's/^Net \([^:]*\):.*/\1/p' $(CHECKS_DIR)/flat_case/case.log); \
-	if $(CHECK_MAKE) check-flat-timing FLAT_BLOCK_SPEF=$(CHECKS_DIR)/flat_case/wcb_slice.spef \
+	if $(CHECK_MAKE) check-flat-timing FLAT_BLOCK_PARASITICS=$(CHECKS_DIR)/flat_case/wcb_slice \
 			FLAT_MODES=func FLAT_CORNERS=SS FLAT_DIR=$(CHECKS_DIR)/flat_case \
 			> $(CHECKS_DIR)/flat_case/check.log 2>&1; then \
 		cat $(CHECKS_DIR)/flat_case/check.log; echo "CASE WRONG: the flat timing check passed"; exit 1; \
@@ -228,6 +235,24 @@ check-flat-timing-case:
 		echo "CASE OK: the flat timing check fails setup through $$net"; \
 	else \
 		cat $(CHECKS_DIR)/flat_case/check.log; echo "CASE WRONG: the flat timing check failed for another reason"; exit 1; \
+	fi
+
+# With the top's FF extraction missing, the check must stop before any
+# session, and never read the router's SPEF instead.
+check-flat-spef-case:
+	@rm -rf $(CHECKS_DIR)/flat_spef_case
+	@mkdir -p $(CHECKS_DIR)/flat_spef_case/wcb_top
+	@test -f $(FLAT_TOP_PARASITICS)/SS.spef || { echo "CASE WRONG: no SS extraction of the top"; exit 1; }
+	@ln -s $(abspath $(FLAT_TOP_PARASITICS))/SS.spef $(CHECKS_DIR)/flat_spef_case/wcb_top/SS.spef
+	@if $(CHECK_MAKE) check-flat-timing FLAT_TOP_PARASITICS=$(CHECKS_DIR)/flat_spef_case/wcb_top \
+			FLAT_DIR=$(CHECKS_DIR)/flat_spef_case > $(CHECKS_DIR)/flat_spef_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/flat_spef_case/check.log; echo "CASE WRONG: the flat timing check passed"; exit 1; \
+	elif grep -q '^FLAT FAIL: no sign-off extraction of wcb_top at FF: ' $(CHECKS_DIR)/flat_spef_case/check.log && \
+			! grep -q '^Session ' $(CHECKS_DIR)/flat_spef_case/check.log; then \
+		grep '^FLAT' $(CHECKS_DIR)/flat_spef_case/check.log; \
+		echo "CASE OK: the flat timing check stops on the missing FF extraction of the top"; \
+	else \
+		cat $(CHECKS_DIR)/flat_spef_case/check.log; echo "CASE WRONG: the flat timing check failed for another reason"; exit 1; \
 	fi
 
 # The late copy must be named as the latest end of a spread over the limit.
@@ -247,8 +272,8 @@ check-insertion-case:
 	fi
 
 check-cases: check-reset-x-case check-slvt-case check-scan-case check-scan-top-case \
-             check-flat-timing-case check-insertion-case
+             check-flat-timing-case check-flat-spef-case check-insertion-case
 
 .PHONY: check-reset-x check-reset-x-gates check-slvt check-scan check-scan-slice check-scan-top \
         check-flat-timing check-insertion check-reset-x-case check-slvt-case check-scan-case \
-        check-scan-top-case check-flat-timing-case check-insertion-case check-cases
+        check-scan-top-case check-flat-timing-case check-flat-spef-case check-insertion-case check-cases

@@ -79,6 +79,9 @@ if {[llength $empty_copies]} {
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
 
+# Both files are the sign-off command's own extraction at the session's
+# corner. The router's extraction is not read, because it prices the clock
+# tree and the spine wires lighter than sign-off does.
 # Parasitics come before the constraints, because the port budgets are taken
 # from the mean clock arrival when the constraints are read. All files are read
 # again afterwards for the output loads that the constraints set. The top's
