@@ -143,7 +143,9 @@ signoff-levels: signoff-slice
 # whole, the slice first, and then the project's own checks of both levels.
 # Every part runs even when an earlier one fails, each into its own log, and
 # the target fails unless every part passed. A sign-off run passes only with
-# SIGNOFF PASS, because SIGNOFF OPEN also exits with 0.
+# SIGNOFF PASS, because SIGNOFF OPEN also exits with 0. The summary ends with
+# each level's last SIGNOFF line, copied from the sign-off command's output,
+# and then a line on the parts, which is not a sign-off verdict.
 SIGNOFF_LOGS   := build/signoff/parts
 SIGNOFF_BUILDS := slice-handoff top-handoff
 SIGNOFF_RUNS   := signoff-slice signoff-top
@@ -153,24 +155,33 @@ SIGNOFF_CHECKS := check-flat-timing check-insertion check-scan-slice check-scan-
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/summary.txt build/signoff/wcb_slice.log build/signoff/wcb_top.log
-	@failed=0; \
+	@failed=""; \
 	for part in $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS); do \
 		log=$(SIGNOFF_LOGS)/$$part.log; \
 		echo "== $$part"; \
 		if $(MAKE) --no-print-directory $$part > $$log 2>&1; then status=PASS; else status=FAIL; fi; \
 		case $$part in signoff-*) \
 			level=$${part#signoff-}; \
-			verdict=$$(tail -1 build/signoff/wcb_$$level.log 2>/dev/null); \
+			verdict=$$(grep '^SIGNOFF ' build/signoff/wcb_$$level.log 2>/dev/null | tail -1); \
 			case "$$status $$verdict" in "PASS SIGNOFF PASS"*) ;; "PASS SIGNOFF OPEN"*) status=OPEN ;; *) status=FAIL ;; esac; \
 			line="$$verdict" ;; \
 		*) line=$$(grep -E '(PASS|FAIL)' $$log | tail -1) ;; \
 		esac; \
-		[ $$status = PASS ] || failed=1; \
+		[ $$status = PASS ] || failed="$$failed $$part"; \
 		printf '%-5s %-22s %s\n' $$status $$part "$${line:-see $$log}" >> $(SIGNOFF_LOGS)/summary.txt; \
 	done; \
+	echo >> $(SIGNOFF_LOGS)/summary.txt; \
+	for level in wcb_slice wcb_top; do \
+		verdict=$$(grep '^SIGNOFF ' build/signoff/$$level.log 2>/dev/null | tail -1); \
+		printf '%-10s %s\n' $$level "$${verdict:-no SIGNOFF line in build/signoff/$$level.log}" >> $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	if [ -n "$$failed" ]; then \
+		echo "Some parts failed:$$failed (logs in $(SIGNOFF_LOGS))" >> $(SIGNOFF_LOGS)/summary.txt; \
+	else \
+		echo "All parts passed" >> $(SIGNOFF_LOGS)/summary.txt; \
+	fi; \
 	echo; cat $(SIGNOFF_LOGS)/summary.txt; \
-	if [ $$failed -ne 0 ]; then echo "SIGNOFF NOT MET: see $(SIGNOFF_LOGS)"; exit 1; fi; \
-	echo "SIGNOFF MET at every level, own checks passed"
+	test -z "$$failed"
 
 .PHONY: slice-cts slice-route-global slice-route slice-final slice-gds slice-handoff slice-picture \
         top-cts top-route-global top-route top-final top-gds top-handoff top-picture \
