@@ -134,3 +134,146 @@ on the router's parasitics, and ``reg_clk`` arrival is reported by no check,
 since the specification gives it no limit. The timer summed duplicate
 entries for a few nets of the slice's parasitics file, which the slice's own
 sign-off, with its own extraction, does not read.
+
+7. Flat timing on the sign-off extraction
+=========================================
+
+7.1 Run
+-------
+
+The flat sessions first read the router's SPEF of each level
+(``pnr/final.spef``). Since commit 7415385 they read the sign-off command's
+own extraction at the session's corner, ``<level>/parasitics/SS.spef`` at SS
+and ``FF.spef`` at FF, under ``CHECK_SIGNOFF`` (``build/signoff`` by
+default). The slice's file is read once per copy with ``read_spef -path``.
+A missing folder or corner file, a file whose ``*DESIGN`` is the other level
+or one older than its netlist stops the check before any session, and the
+router's SPEF is never read in its place.
+
+Both readings were run on the build of the clean-checkout ``make signoff`` of
+commit 2dda269 (``runs/full_pass.rst``, section 6). It holds the layouts of
+run 12 and the output of both levels' whole sign-off runs. ``CHECK_BUILD``
+pointed at it, and the reports were written to a separate build folder:
+
+* ``make check-flat-timing check-insertion`` at commit 98852a3, on the
+  router's SPEF,
+* the same at commit 7415385, on the sign-off extraction.
+
+The second run read ``wcb_top/parasitics/SS.spef`` and
+``wcb_slice/parasitics/SS.spef`` in its SS sessions and the two ``FF.spef``
+in its FF sessions, with the routed ``pnr/final.v`` of both levels. The SS,
+TT and FF files of each level are equal byte for byte, because the
+extraction reads one rules file of the kit for every corner, so the corners
+differ in their libraries only. Every loaded driver was annotated in every session. Each session took
+32 to 39 s on 4 threads.
+
+7.2 Results
+-----------
+
+The table compares the two runs. Slack and arrival are in ps, and the
+arrival is taken midway between early and late arrival as in section 3.
+
+=============================  ==========  ==========  =======
+Figure                         Router      Sign-off    Change
+=============================  ==========  ==========  =======
+``func`` setup, SS             +64.8       +71.5       +6.7
+``func`` setup, FF             +236.0      +231.4      -4.6
+``shift`` setup, SS            +125.1      +149.5      +24.4
+``shift`` setup, FF            +507.0      +496.1      -10.9
+Hold, SS, both modes           +15.9       +15.8       -0.1
+Hold, FF, both modes           +7.9        +7.5        -0.4
+``core_clk`` latest, SS        554.7       573.3       +18.6
+``core_clk`` spread, SS        52.8        54.1        +1.3
+``core_clk`` latest, FF        392.3       410.3       +18.0
+``core_clk`` spread, FF        37.6        38.8        +1.2
+=============================  ==========  ==========  =======
+
+Both checks pass on the sign-off extraction. The worst flat setup is 6.7 ps
+better on it, not worse as section 2 expected, because the sign-off
+extraction makes the clock tree slower and most data paths slightly faster.
+The earliest and the latest sink of the top and of each slice copy arrive 15
+to 20 ps later at both corners, so the spread hardly moves. On the worst
+setup path of the router's run
+(``u_egress.pending[1]`` to ``u_egress.credits[2]``) the launch clock moves
+from 560.8 to 578.5 ps, the capture clock from 491.2 to 507.1 ps and the
+data path from 874.7 to 863.7 ps, and the slack rises from +64.8 to
++75.8 ps.
+
+The long spine paths lose slack as section 2 expected, but none of them is
+among the worst ends. To show this, one more ``func`` SS session of each kind
+listed its 20,000 worst setup ends, through a report script given as
+``FLAT_EXTRA``, which is not kept. Of the 20,022 ends in both lists, the
+median gained 7.4 ps. The ingress paths to the column 3 slices lost the most
+among data ends, up to 31.3 ps (``u_slice7/u_in.arrival_data[396]``, from
++249.0 to +217.7 ps). The ``core_rdata`` registers of the register port lost
+up to 95.8 ps (from +265.4 to +169.6 ps), and the host response outputs lost
+4.6 ps at the median.
+
+The worst setup ends and the clock arrival at SS on the sign-off extraction
+follow.
+
+.. code-block:: text
+
+   Mode   Corner  Setup ps  Failing  Hold ps  Failing  Unannotated  Verdict
+   func   SS         +71.5        0    +15.8        0          0/0     PASS
+   func   FF        +231.4        0     +7.5        0          0/0     PASS
+   shift  SS        +149.5        0    +15.8        0          0/0     PASS
+   shift  FF        +496.1        0     +7.5        0          0/0     PASS
+
+   u_egress.cmp_valid[4]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1456.7 1385.2   71.5 (MET)
+   u_egress.cmp_valid[0]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1456.7 1385.2   71.5 (MET)
+   u_slice2/u_in.arrival_data[310]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1446.1 1372.9   73.3 (MET)
+   u_regs.g_slice[3].g_counter[4].g_used.u_counter.counter[31]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1535.7 1461.9   73.8 (MET)
+
+   Startpoint: fcmp_data[1] (input port clocked by core_clk)
+   Endpoint: u_egress.cmp_valid[4]$_SDFF_PP0_
+                           576.2  576.2   clock network delay (propagated)
+                           500.0 1076.2 v input external delay
+                                 1385.2   data arrival time
+                           508.7 1508.7   clock network delay (propagated)
+                                   71.5   slack (MET)
+
+   Corner SS: core_clk sinks measured
+     latest          573.3 ps  u_slice0/age_limit_q[7]$_DFF_P_/CLK
+     earliest        519.2 ps  u_slice3/u_combine.g_bank[0].u_lo.u_ram/clk
+     latest late     611.0 ps  (derated, for reference)
+
+The worst setup end is the fabric completion input into
+``u_egress.cmp_valid[4]``, whose path holds nine hold buffers, the port
+buffer and two gates. The worst hold end is the scan
+input of ``u_dir.u_queue.g_entry[13].entry[56]`` in every slice copy, as on
+the router's SPEF. The top's own sign-off of run 12 reads +63.2 ps of setup
+and +9.8 ps of hold on the same extraction, with the slice as its Liberty
+view, so the flat setup now lies 8.3 ps above it where it lay 1.6 ps above.
+
+7.3 Bad inputs
+--------------
+
+``make check-cases`` was run on the same build at commit 7415385, and each
+of its seven cases failed for the stated reason. The three that read
+parasitics are given below.
+
+==========================  ==========================================  ==============================
+Case                        Bad input                                   Result
+==========================  ==========================================  ==============================
+``check-flat-spef-case``    the top's ``FF.spef`` left out of its       stopped before any session,
+                            folder                                      no extraction of ``wcb_top``
+                                                                        at FF
+``check-flat-timing-case``  0.3 pF added to one slice net at its        setup -233.3 ps through
+                            driver, in the slice's ``SS.spef``          ``_10253_`` in every copy
+``check-insertion-case``    clock root cell of ``u_slice7`` at 200 ps   spread 216.9 ps, ``u_slice7``
+                                                                        latest
+==========================  ==========================================  ==============================
+
+A SPEF older than its netlist and a slice SPEF in the top's folder were
+each tried once by hand, and each stopped the check with its own message.
+They are not kept as cases.
+
+7.4 Open and unchecked
+----------------------
+
+The flat sessions time SS and FF only, and TT is not read. Outside ``make
+signoff``, which runs both sign-off runs before the checks, the flat checks
+need a sign-off output of the current layouts. The timer summed duplicate
+entries for 12 nets in the slice's sign-off SPEF, as it did in the router's.
+No layout was rebuilt and no sign-off run was started for this record.
