@@ -800,6 +800,68 @@ Each level's ECO is signed off under a separate configuration with the same
 locked limits, a ``[frozen]`` table of the SRAM placements, the partition
 outlines and the pins, and the extracted capacitance raised by 12%.
 
+12.1 Updated kit
+----------------
+
+``make kit`` writes the updated kit to ``build/kit`` with ``eco/kit.py``. The
+folder holds copies of the platform files that the flow and sign-off read,
+at their usual paths, so that a flow can take it as ``PLATFORM_DIR`` and a
+sign-off corner can name its Liberty and rules (``corner[].lib``,
+``corner[].rcx``). These are the NLDM Liberty files of the SEQ, INVBUF,
+SIMPLE, AO and OA families in LVT and SLVT at SS, TT and FF, the SRAM views,
+the technology and cell LEF and GDS files, the layer and track files,
+``setRC.tcl`` and ``rcx_patterns.rules``. No file of the kit is committed.
+
+The banned cells are derived from the SS Liberty files of each threshold
+voltage. The cells of one flavour are grouped by function, which is the truth
+table of every output function together with the pin names and directions,
+and for a sequential cell also its ff, latch or statetable group and its
+clock-gating type. The drive is read from the cell name, so that xp33 ranks
+below xp5, xp67, x1 and x2. In a group with more than one drive, the cells of
+the smallest drive are banned. Every SLVT flip-flop, latch and clock gate is
+banned as well. Where the rule leaves a choice, the stricter reading is
+taken:
+
+* HB cells have the function of BUF and join its group. All four have the
+  smallest drive of that group (xp67) and are banned.
+* A cell is also banned when it has the smallest drive of its name family,
+  the cells of its group with the same stem and suffix. This adds BUFx2,
+  BUFx4f (smallest of the f buffers), CKINVDCx5p33 and ICGx2p67DC.
+* A fractional drive ranks with its whole number, so x1p5 would be banned
+  together with x1 where x1 is the smallest. No group of the kit has this
+  case, so the reading adds no cell.
+
+The counts per flavour are given below.
+
+========  =====  ======  ======  ===============  ===========  =========
+Flavour   Cells  Groups  Banned  SLVT sequential  By function  By family
+========  =====  ======  ======  ===============  ===========  =========
+LVT       202    89      52      0                48           4
+SLVT      202    89      77      33               41           3
+========  =====  ======  ======  ===============  ===========  =========
+
+A banned cell is replaced by the next larger allowed drive of its name
+family, or where the family has none, by the next larger allowed drive of its
+function (HB cells by BUFx3). An SLVT sequential cell is replaced by its LVT
+twin. No replacement has a lower output ``max_capacitance`` than the cell
+that it replaces, which confirms the order read from the names. The list with
+each cell's reason and replacement is written to ``build/kit/banned.txt`` and
+``build/kit/banned.json``. ``build/kit/dont_use.tcl`` sets ``kit(dont_use)``
+and ``kit(replacement)`` for the ECO scripts, and every banned cell carries
+``dont_use : true`` in the copied Liberty files.
+
+In ``setRC.tcl`` the capacitance of ``set_layer_rc`` on M1 to M7 and of both
+average wires (``set_wire_rc -signal`` and ``-clock``) is raised by 12%. In
+``rcx_patterns.rules`` the coupling and fringe columns of every OVER, UNDER,
+DIAGUNDER and OVER/UNDER table of Metal 1 to 7 are raised by 12%, in 2,005
+rows. Distances, resistances, the RESOVER tables and the tables of M8 to M10
+are unchanged. The script stops without writing the kit on a Liberty group
+or rules line that it cannot read, and where a table or ``set_layer_rc``
+line of M1 to M7 is missing. Extraction of the run 12 layouts with both rules
+gave 1.12 times the capacitance on every net of both levels (Kit update
+estimate on the layouts of run 12, section 2). No signal net of either level
+is routed on M8 or M9.
+
 13. Targets
 ===========
 
