@@ -103,9 +103,8 @@ The flat original case equals the run 12 figures of the flat checks
 (+64.8 ps, +7.9 ps, 554.7 ps and 52.8 ps), so the sessions start from the
 signed-off state. The capacitance rise alone costs 0.9 ps of setup in the
 slice, 15.3 ps at the top alone and 9.0 ps flat, and moves hold by less than
-0.5 ps. It delays the
-latest register by 23.2 ps at SS, to 577.9 ps against the 600 ps limit, and
-widens the spread to 55.6 ps against 100 ps. The swaps do not move the
+0.5 ps. It delays the latest register by 23.2 ps at SS, to 577.9 ps against
+the 600 ps limit, and widens the spread to 55.6 ps against 100 ps. The swaps do not move the
 latest register, because the x2 flops and clock gates load the tree as the
 x1 cells did (0.45 fF against 0.46 fF at ``CLK``).
 
@@ -126,9 +125,8 @@ follows (arrival, stage delay, slack):
 
 In the slice the one failing end is the port input ``cfg_age_limit[5]``,
 whose six hold buffers and port buffer feed an OR2 that went from x2 to x4
-(-0.9 ps). The
-swaps also take 3.6 ps of hold from the slice's port inputs at FF, because
-their hold chains of BUFx2 become faster BUFx3 chains:
+(-0.9 ps). The swaps also take 3.6 ps of hold from the slice's port inputs
+at FF, because their hold chains of BUFx2 become faster BUFx3 chains:
 
 .. code-block:: text
 
@@ -158,8 +156,9 @@ wcb_slice  36,562  13,645  31     11,606        605.1   9,627   63.61%       65.
 wcb_top    37,545  8,076   0      10,029        615.7   87,398  72.12%       72.32%
 =========  ======  ======  =====  ============  ======  ======  ===========  ==========
 
-Hold buffers are the instances that hold repair inserted (``holdN``), all of
-them BUFx2. No HB cell and no SLVT flip-flop, latch or clock gate is used at
+Hold buffers are the instances that hold repair inserted (``holdN``). Of
+these, 11,606 of 14,670 in the slice and 10,029 of 15,722 at the top are
+BUFx2 and are swapped, while the BUFx3 and BUFx4 ones stay. No HB cell and no SLVT flip-flop, latch or clock gate is used at
 either level. The largest items in the slice are the SDFHx1 flops
 (198.9 um2) and BUFx2 cells (176.4 um2, of which 11,606 hold buffers), then
 AO32x1 (46.9 um2) and OA332x1 (38.4 um2). At the top they are BUFx2
