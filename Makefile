@@ -236,6 +236,9 @@ check-selftest: $(SLICE)/global.done
 # Clock tree, routing, views and sign-off runs
 -include flow/backend.mk
 
+# The updated kit and the estimate of its effect
+-include eco/eco.mk
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
