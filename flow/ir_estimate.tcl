@@ -2,14 +2,17 @@
 # ir_estimate.tcl  Static IR drop of the top's grid before routing
 # ==============================================================================
 
-# An estimate for comparing grids at the grid stage, run in OpenROAD on a
-# DEF: each slice draws its share of power on its M6 supply pins, the top's
-# own cells draw nothing (they are not placed yet), and the grid is fed at
-# the bump points that flow/bump_sources.tcl wrote for the same M9 straps.
-# Sign-off's ir check remains the judge.
+# An estimate for comparing grids, run in OpenROAD on a DEF: each slice draws
+# its share of power on its M6 supply pins, and the grid is fed at the bump
+# points that flow/bump_sources.tcl wrote for the same M9 straps. On a placed
+# DEF, IR_POWER may name a table of instance powers (a header line, then
+# instance and cell names first and the total in watts last, tab separated)
+# for the top's own cells; without it they draw nothing. Sign-off's ir check
+# remains the judge.
 #
 # Environment: IR_DEF, IR_LEFS, IR_SOURCES (bump_sources.toml), IR_NET,
-# IR_SLICE_MW (power of one slice), IR_OUT (folder for the reports).
+# IR_SLICE_MW (power of one slice), IR_OUT (folder for the reports), and
+# IR_POWER where given.
 
 foreach var {IR_DEF IR_LEFS IR_SOURCES IR_NET IR_SLICE_MW IR_OUT} {
     if {![info exists ::env($var)]} { error "ir_estimate: $var is not set" }
@@ -50,6 +53,26 @@ foreach inst [$block getInsts] {
     }
 }
 if {$slices != 8} { error "ir_estimate: found $slices slices, expected 8" }
+set loaded 0
+if {[info exists ::env(IR_POWER)]} {
+    set table [open $::env(IR_POWER)]
+    gets $table
+    while {[gets $table line] >= 0} {
+        set fields [split $line "\t"]
+        if {[llength $fields] < 3} { error "ir_estimate: cannot read '$line'" }
+        set watts [lindex $fields end]
+        if {![string is double -strict $watts]} { error "ir_estimate: cannot read '$line'" }
+        if {$watts <= 0 || [lindex $fields 1] eq "wcb_slice"} continue
+        set name [lindex $fields 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL"} { error "ir_estimate: no instance $name" }
+        psm::set_inst_power $inst [sta::cmd_scene] $watts
+        incr loaded
+    }
+    close $table
+    if {$loaded == 0} { error "ir_estimate: no power read from $::env(IR_POWER)" }
+}
 
 # Bump points of the net, 1.6 um squares on M9.
 set text [read [open $::env(IR_SOURCES)]]
@@ -83,7 +106,7 @@ foreach {- x y} $points {
     incr count
 }
 $bpin setPlacementStatus FIRM
-puts "ir_estimate: $net_name fed at $count points, $slices slices at $::env(IR_SLICE_MW) mW"
+puts "ir_estimate: $net_name fed at $count points, $slices slices at $::env(IR_SLICE_MW) mW, $loaded other instances"
 
 analyze_power_grid -net $net_name -enable_em \
     -voltage_file $::env(IR_OUT)/$net_name.voltage.csv -em_outfile $::env(IR_OUT)/$net_name.current.csv

@@ -20,8 +20,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 # spacing on V6 and V8. A pitch of 0.34 um across and 0.114 um along suits
 # both.
 # A stack's M6 and M7 pads take the size of the crossing unless capped, and
-# over 0.64 um they break the width rule; two rows keep them under it.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(stack_cut) -max_rows 2
+# over 0.64 um they break the width rule; five rows keep them under it (0.51
+# um) with as many cuts as that allows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(stack_cut) -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(m8_m9_cut)
 
 # The core grid leaves M8 off the slices. Their own M8 straps, 2 um wide on

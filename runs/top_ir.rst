@@ -234,3 +234,75 @@ hold, and these add about 1.1 mV beyond the worst M6 node (28.715 against
 27.585 mV on VDD, 30.019 against 28.960 mV on VSS). Current directions come
 from the reconstructed drops, so a walk step between two nodes whose drops
 differ by less than the reconstruction's error can run against the current.
+
+2. Grids tried after run 12
+===========================
+
+2.1 How each grid was judged
+----------------------------
+
+Each grid was first judged by ``flow/ir_estimate.tcl``, OpenROAD's static
+analysis of a DEF with each slice drawing 47.0 mW on its M6 supply pins and
+the grid fed at the bump points of ``build/wcb_top/reports/bump_sources.toml``
+(the M9 straps, and so the points, are the same in every grid below). On
+run 12's grid stage it read 4.10% on VDD, the figure of run 12's sign-off
+ir check. Grid-stage estimates (rows marked *grid*) load the slices alone,
+since the top's cells are not placed yet; the rest re-lay the grid on the
+routed top of commit 7e3ea8d and also load every top cell with the power that
+sign-off's power check gave it on that layout (``IR_POWER``, 61,309
+instances, 21.8 mW).
+
+2.2 Results
+-----------
+
+========================================  ======  ================  ================
+Grid                                      Load    VDD               VSS
+========================================  ======  ================  ================
+run 12 (sign-off ir check)                all     4.10%             4.29%
+run 12, estimate                          grid    4.10%             not run
+spine stacks capped at 2 rows, over-      grid    4.71%             5.01%
+slice stacks at 2 columns
+core M8 2.0 um on 10.8 um, caps as above  grid    4.80%             4.93%
+slice grid M8 2.0 um on 10.8 um with      grid    slices cut off    slices cut off
+M6 to M9 stacks
+slice grid M7 0.544 um on 6 um, M8 2.0    grid    2.02%             1.96%
+um on 10.8 um
+slice grid M7 0.544 um on 6 um, M8 2.0    grid    1.70%             1.50%
+um on 6 um (commit 7e3ea8d)
+the same, routed top of 7e3ea8d           all     2.01%             1.86%
+the same, top cells alone (sign-off ir)   top     1.93%             1.83%
+and spine stacks capped at 5 rows         all     1.70%             1.57%
+========================================  ======  ================  ================
+
+2.3 What the rows show
+----------------------
+
+Capping the via arrays, which the DRC fix needs, costs 0.6 to 0.7 points by
+itself: the over-slice stacks lose two thirds of their cuts and the spine's
+stacks seven of every eight. The core grid's M8 does not cross the slices at
+any pitch, because the grid builder leaves a core layer off a block whose own
+grid stacks through it, so widening it changes nothing over them. An M8 in
+the slices' own grid ends the M6 to M9 stacks (the builder stacks through no
+layer that carries the same grid's straps) and leaves the slices unconnected,
+so the slice grid got M7 straps as well: M6 to M7 at every crossing, M7 to
+M8, M8 to M9. With M8 on a 6 um pitch the slices' M6 no longer carries the
+current sideways, and the slice centres read 1.70% and 1.50% with the slices
+alone.
+
+On the routed top the top's own cells add their share at the west end of the
+spine, where the ingress, response and register units stand. Loaded alone in
+sign-off's ir check they read 1.93% at (50.5, 154.7), the first row above
+``u_slice1``, with 46% of their loss in the spine's M5 to M8 stacks (V5 to
+V7) once these were capped at two rows. Five rows keep every M6 and M7 pad
+under 0.64 um (0.51 um) and give 2.5 times the cuts; with everything loaded,
+the worst points are then the centre of ``u_slice0`` (1.70%) and the spine's
+west end (1.68%) on VDD, and 1.57% on VSS.
+
+2.4 What went unchecked here
+----------------------------
+
+Sign-off's own ir check with the slices loaded runs only in a whole run,
+which reads each slice's power from the slice's own sign-off run on the same
+layout; the ``--only power,ir`` runs on these layouts loaded the top's cells
+alone (21.8 mW). The estimate uses the sheet resistances that sign-off's ir
+check states for this kit, and it matched that check on run 12.
