@@ -236,6 +236,9 @@ check-selftest: $(SLICE)/global.done
 # Clock tree, routing, views and sign-off runs
 -include flow/backend.mk
 
+# Kit update by ECO on each routed level
+-include eco/eco_stage.mk
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

@@ -1,0 +1,83 @@
+# ==============================================================================
+# eco_stage.mk  Kit update by ECO on each routed level
+# ==============================================================================
+
+# Included by the root Makefile after the back-end rules. Each ECO starts
+# from the closed database of its level, which the unchanged flow rebuilds,
+# and runs on the updated kit in place of the platform.
+
+ECO_KIT      ?= $(BUILD)/kit
+ECO_PLATFORM := $(CURDIR)/$(ECO_KIT)
+ECO_FILES    := eco/eco_steps.tcl $(BACKEND_FILES) flow/finish.tcl flow/vt_swap.tcl
+ECO_RULES    := $(addprefix $(ECO_KIT)/,dont_use.tcl setRC.tcl rcx_patterns.rules)
+ECO_LEFS     := $(addprefix $(ECO_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef)
+ECO_GDS      := $(addprefix $(ECO_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+SLICE_ECO     := $(BUILD)/wcb_slice_eco
+TOP_ECO       := $(BUILD)/wcb_top_eco
+ECO_VIEWS     := $(CURDIR)/$(SLICE_ECO)/handoff
+SLICE_ECO_ENV := DESIGN=wcb_slice PLATFORM_DIR=$(ECO_PLATFORM) RESULTS_DIR=$(CURDIR)/$(SLICE_ECO)/pnr \
+                 REPORTS_DIR=$(CURDIR)/$(SLICE_ECO)/reports
+TOP_ECO_ENV   := DESIGN=wcb_top PLATFORM_DIR=$(ECO_PLATFORM) RESULTS_DIR=$(CURDIR)/$(TOP_ECO)/pnr \
+                 REPORTS_DIR=$(CURDIR)/$(TOP_ECO)/reports BLOCK_VIEWS=$(ECO_VIEWS)
+
+# Layouts repeat exactly only at one thread count, and the ECOs were made
+# at 4.
+$(SLICE_ECO)/%.done $(TOP_ECO)/%.done: THREADS = 4
+
+# ------------------------------------------------------------------------------
+# Stages of one level
+# ------------------------------------------------------------------------------
+
+# $(1) ECO folder, $(2) level name, $(3) environment, $(4) routed level
+# folder, $(5) stamps the level waits for, $(6) block LEFs, $(7) block GDS
+define eco_rules
+
+$(1)/route.hash: eco/eco_$(patsubst wcb_%,%,$(2)).tcl flow/$(2).tcl $(ECO_FILES) $(ECO_RULES) \
+                 $(4)/final.hash FORCE | $(5) $(ECO_KIT)/kit.done
+	$$(update_hash)
+$(1)/route.done: $(1)/route.hash
+	@mkdir -p $(1)/pnr
+	@ln -sf $(CURDIR)/$(4)/pnr/final.odb $(1)/pnr/0_start.odb
+	$$(call run_stage,$(1)/logs/0_eco,env $(3) $$(PNR_RUN) eco/eco_$(patsubst wcb_%,%,$(2)).tcl)
+	@touch $$@
+
+$(1)/final.hash: flow/finish.tcl $(1)/route.hash FORCE | $(1)/route.done
+	$$(update_hash)
+$(1)/final.done: $(1)/final.hash
+	$$(call run_stage,$(1)/logs/1_final,env $(3) $$(PNR_RUN) flow/finish.tcl)
+	@touch $$@
+
+$(1)/gds.hash: $(GDS_SCRIPT) $(ECO_GDS) $(7) $(1)/final.hash FORCE | $(1)/final.done
+	$$(update_hash)
+$(1)/gds.done: $(1)/gds.hash
+	$$(call run_stage,$(1)/logs/2_gds,klayout -zz -r $(GDS_SCRIPT) -rd design=$(2) \
+	    -rd def=$(1)/pnr/final.def -rd out=$(1)/pnr/final.gds -rd tech=$(ECO_KIT)/KLayout/asap7.lyt \
+	    -rd lefs="$(ECO_LEFS) $(6)" -rd gds="$(ECO_GDS) $(7)" -rd empty='^fakeram')
+	@touch $$@
+
+$(1)/handoff.hash: flow/handoff.tcl $(BACKEND_FILES) $(1)/gds.hash FORCE | $(1)/gds.done
+	$$(update_hash)
+$(1)/handoff.done: $(1)/handoff.hash
+	$$(call run_stage,$(1)/logs/3_handoff_SS,env $(3) VIEW_CORNER=SS $$(PNR_RUN) flow/handoff.tcl)
+	$$(call run_stage,$(1)/logs/3_handoff_TT,env $(3) VIEW_CORNER=TT $$(PNR_RUN) flow/handoff.tcl)
+	$$(call run_stage,$(1)/logs/3_handoff_FF,env $(3) VIEW_CORNER=FF $$(PNR_RUN) flow/handoff.tcl)
+	@touch $$@
+
+endef
+
+# The top waits for the slice's post-update views and GDS.
+$(SLICE_ECO)/pnr/final.gds: $(SLICE_ECO)/gds.done ;
+
+$(eval $(call eco_rules,$(SLICE_ECO),wcb_slice,$(SLICE_ECO_ENV),$(SLICE),$(SLICE)/final.done,,))
+$(eval $(call eco_rules,$(TOP_ECO),wcb_top,$(TOP_ECO_ENV),$(TOP),$(TOP)/final.done $(SLICE_ECO)/handoff.done,\
+    $(ECO_VIEWS)/wcb_slice.lef,$(SLICE_ECO)/pnr/final.gds))
+
+$(TOP_ECO)/route.hash: $(SLICE_ECO)/handoff.hash
+
+eco-slice: $(SLICE_ECO)/handoff.done
+eco-top:   $(TOP_ECO)/handoff.done
+eco:       eco-slice eco-top
+
+.PHONY: eco eco-slice eco-top
