@@ -81,3 +81,76 @@ eco-top:   $(TOP_ECO)/handoff.done
 eco:       eco-slice eco-top
 
 .PHONY: eco eco-slice eco-top
+
+# ------------------------------------------------------------------------------
+# Checks of the update
+# ------------------------------------------------------------------------------
+
+# Each level after its ECO against the kit's banned list and against its
+# own pre-update layout: outline, core rows, SRAMs or slices, and every pin.
+ECO_BANNED := $(ECO_KIT)/banned.json
+ECO_CASES  := $(CHECKS_DIR)/eco_cases
+
+check-banned:
+	python3 scripts/check_banned.py --banned $(ECO_BANNED) \
+	    --netlist wcb_slice=$(SLICE_ECO)/pnr/final.v --netlist wcb_top=$(TOP_ECO)/pnr/final.v
+
+check-kept-slice:
+	python3 scripts/check_kept.py --level wcb_slice --start $(SLICE)/pnr/final.def --final $(SLICE_ECO)/pnr/final.def \
+	    --macros 'fakeram*' --abstracts $(SLICE)/handoff/wcb_slice.lef $(SLICE_ECO)/handoff/wcb_slice.lef
+
+check-kept-top:
+	python3 scripts/check_kept.py --level wcb_top --start $(TOP)/pnr/final.def --final $(TOP_ECO)/pnr/final.def \
+	    --macros wcb_slice
+
+check-eco: check-banned check-kept-slice check-kept-top
+
+# ------------------------------------------------------------------------------
+# Bad inputs of the update's checks
+# ------------------------------------------------------------------------------
+
+check-banned-case:
+	@mkdir -p $(ECO_CASES)
+	@sed -f tests/cases/banned_one_flop.sed $(SLICE_ECO)/pnr/final.v > $(ECO_CASES)/banned.v
+	@! cmp -s $(SLICE_ECO)/pnr/final.v $(ECO_CASES)/banned.v || \
+		{ echo "CASE WRONG: banned_one_flop.sed changed nothing"; exit 1; }
+	@if python3 scripts/check_banned.py --banned $(ECO_BANNED) --netlist wcb_slice=$(ECO_CASES)/banned.v \
+			> $(ECO_CASES)/banned.log 2>&1; then \
+		cat $(ECO_CASES)/banned.log; echo "CASE WRONG: the banned-cell check passed"; exit 1; \
+	elif grep -q '^  banned SDFHx1_ASAP7_75t_L 1$$' $(ECO_CASES)/banned.log; then \
+		grep -E '^(wcb_|  banned|BANNED)' $(ECO_CASES)/banned.log; \
+		echo "CASE OK: the banned-cell check finds the one SDFHx1 flop"; \
+	else \
+		cat $(ECO_CASES)/banned.log; echo "CASE WRONG: the banned-cell check failed for another reason"; exit 1; \
+	fi
+
+# $(1) case, $(2) level, $(3) pre-update DEF, $(4) final DEF, $(5) macro
+# master, $(6) change, $(7) part of the check that must fail
+define kept_case
+check-kept-case-$(1):
+	@mkdir -p $(ECO_CASES)
+	@python3 tests/cases/kept_changes.py --def $(4) --out $(ECO_CASES)/$(1).def --change $(6) \
+	    --master '$(5)' > $(ECO_CASES)/$(1).case
+	@cat $(ECO_CASES)/$(1).case
+	@name=$$$$(sed -n 's/^Changed [a-z]* \([^ ]*\) .*/\1/p' $(ECO_CASES)/$(1).case); \
+	if python3 scripts/check_kept.py --level $(2) --start $(3) --final $(ECO_CASES)/$(1).def --macros '$(5)' \
+			> $(ECO_CASES)/$(1).log 2>&1; then \
+		cat $(ECO_CASES)/$(1).log; echo "CASE WRONG: the layout check passed"; exit 1; \
+	elif [ -n "$$$$name" ] && grep -q '^$(7) .* FAIL$$$$' $(ECO_CASES)/$(1).log && \
+			grep -qF "  $$$$name: was" $(ECO_CASES)/$(1).log; then \
+		grep -E '^($(7)|KEPT)' $(ECO_CASES)/$(1).log; \
+		echo "CASE OK: the layout check fails $(7) on $$$$name"; \
+	else \
+		cat $(ECO_CASES)/$(1).log; echo "CASE WRONG: the layout check failed for another reason"; exit 1; \
+	fi
+endef
+
+$(eval $(call kept_case,sram_turned,wcb_slice,$(SLICE)/pnr/final.def,$(SLICE_ECO)/pnr/final.def,fakeram*,macro-turn,macros))
+$(eval $(call kept_case,pin_layer,wcb_slice,$(SLICE)/pnr/final.def,$(SLICE_ECO)/pnr/final.def,fakeram*,pin-layer,pins))
+$(eval $(call kept_case,slice_shifted,wcb_top,$(TOP)/pnr/final.def,$(TOP_ECO)/pnr/final.def,wcb_slice,macro-shift,macros))
+
+check-eco-cases: check-banned-case check-kept-case-sram_turned check-kept-case-pin_layer check-kept-case-slice_shifted
+check-cases: check-eco-cases
+
+.PHONY: check-banned check-kept-slice check-kept-top check-eco check-banned-case check-kept-case-sram_turned \
+        check-kept-case-pin_layer check-kept-case-slice_shifted check-eco-cases
