@@ -46,6 +46,20 @@ if {[block_places] ne $start_blocks} {
 
 set cleared [clear_touched_wires $start_cells]
 puts "Cleared the wires of $cleared nets"
+
+# The clock trunk is routed again with the touched nets. Kept as it was, its
+# long segments written at the default width took the rerouted nets beside
+# them at minimum spacing.
+lassign $cts(ndr) trunk_rule
+set trunk 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $trunk_rule || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr trunk
+}
+puts "Cleared the wires of $trunk trunk nets"
+
 global_route -end_incremental
 source $::env(FLOW_DIR)/$route(cut_script)
 
