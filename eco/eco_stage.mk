@@ -105,6 +105,20 @@ check-kept-top:
 
 check-eco: check-banned check-kept-slice check-kept-top
 
+# The project's flat timing, clock arrival and scan shift checks run on the
+# levels after the update, with the updated kit. The ECO keeps every scan
+# connection, so the chain listings are those of the pre-update levels.
+ECO_CHECK = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_SLICE=$(SLICE_ECO) \
+            CHECK_TOP=$(TOP_ECO) PLATFORM_DIR=$(ECO_PLATFORM) CHECKS_DIR=$(CHECKS_DIR)/eco \
+            SCAN_CHAINS=$(SLICE)/reports/scan_chains.txt SCAN_TOP_CHAINS=$(TOP)/reports/scan_chains.txt
+
+check-flat-timing-eco:
+	@$(ECO_CHECK) check-flat-timing
+check-insertion-eco:
+	@$(ECO_CHECK) check-insertion
+check-scan-eco:
+	@$(ECO_CHECK) check-scan-slice check-scan-top
+
 # ------------------------------------------------------------------------------
 # Bad inputs of the update's checks
 # ------------------------------------------------------------------------------
@@ -152,5 +166,5 @@ $(eval $(call kept_case,slice_shifted,wcb_top,$(TOP)/pnr/final.def,$(TOP_ECO)/pn
 check-eco-cases: check-banned-case check-kept-case-sram_turned check-kept-case-pin_layer check-kept-case-slice_shifted
 check-cases: check-eco-cases
 
-.PHONY: check-banned check-kept-slice check-kept-top check-eco check-banned-case check-kept-case-sram_turned \
-        check-kept-case-pin_layer check-kept-case-slice_shifted check-eco-cases
+.PHONY: check-banned check-kept-slice check-kept-top check-eco check-flat-timing-eco check-insertion-eco check-scan-eco \
+        check-banned-case check-kept-case-sram_turned check-kept-case-pin_layer check-kept-case-slice_shifted check-eco-cases
