@@ -166,5 +166,28 @@ $(eval $(call kept_case,slice_shifted,wcb_top,$(TOP)/pnr/final.def,$(TOP_ECO)/pn
 check-eco-cases: check-banned-case check-kept-case-sram_turned check-kept-case-pin_layer check-kept-case-slice_shifted
 check-cases: check-eco-cases
 
+# ------------------------------------------------------------------------------
+# Sign-off of the updated levels
+# ------------------------------------------------------------------------------
+
+# One whole run a level, the slice first, since the top's run reads the
+# slice's verdict.
+signoff-slice_eco: $(SLICE_ECO)/gds.done
+	@mkdir -p build/signoff
+	signoff run signoff/wcb_slice_eco.toml -j $(SIGNOFF_JOBS) > build/signoff/wcb_slice_eco.log 2>&1; \
+	    status=$$?; tail -3 build/signoff/wcb_slice_eco.log; exit $$status
+
+signoff-top_eco: $(TOP_ECO)/gds.done $(SLICE_ECO)/handoff.done
+	@mkdir -p build/signoff
+	signoff run signoff/wcb_top_eco.toml -j $(SIGNOFF_JOBS) > build/signoff/wcb_top_eco.log 2>&1; \
+	    status=$$?; tail -3 build/signoff/wcb_top_eco.log; exit $$status
+
+# make signoff runs the ECOs, their sign-off after that of the pre-update
+# levels, and the update's checks.
+SIGNOFF_BUILDS += eco-slice eco-top
+SIGNOFF_RUNS   += signoff-slice_eco signoff-top_eco
+SIGNOFF_CHECKS += check-banned check-kept-slice check-kept-top check-flat-timing-eco check-insertion-eco check-scan-eco
+
 .PHONY: check-banned check-kept-slice check-kept-top check-eco check-flat-timing-eco check-insertion-eco check-scan-eco \
-        check-banned-case check-kept-case-sram_turned check-kept-case-pin_layer check-kept-case-slice_shifted check-eco-cases
+        check-banned-case check-kept-case-sram_turned \
+        check-kept-case-pin_layer check-kept-case-slice_shifted check-eco-cases signoff-slice_eco signoff-top_eco
