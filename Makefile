@@ -239,6 +239,9 @@ check-selftest: $(SLICE)/global.done
 # The updated kit and the estimate of its effect
 -include eco/eco.mk
 
+# Kit update by ECO on each routed level
+-include eco/eco_stage.mk
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
