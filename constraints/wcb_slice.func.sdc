@@ -45,19 +45,50 @@ set_load 10 [all_outputs]
 # ------------------------------------------------------------------------------
 
 # Every slice port is registered next to its pin, so a boundary path is one
-# flop-to-flop hop split between the slice and the top. The slice keeps 170 ps
-# of the 1000 ps cycle on each side (1000 less 30 uncertainty less 800), which
-# holds a clock-to-output or a setup time of about 60 ps at SS plus one buffer
-# and the wire to the pin. The top keeps 800 ps for its spine wire, counted
-# from the mean arrival of core_clk at the slice registers.
+# flop-to-flop hop split between the slice and the top, counted from the mean
+# arrival of core_clk at the slice registers. Each delay below is the top's
+# side of the hop as measured on the top with the slice views: the latest at
+# SS plus at least 40 ps, rounded up to 100 ps, and the earliest at FF less
+# 5 ps, rounded down to 5 ps (Specification, section 3.3). Outputs have
+# negative minimums, because the top's capture registers are clocked later
+# than the slice registers.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set slice_inputs [get_ports {rst_n slice_id* in_valid in_hdr* in_data* put_grant cmp_valid cmp_data* rsp_credit cfg_* scan_in*}]
-set slice_outputs [get_ports {in_credit put_req put_len* put_valid put_last put_hdr* put_data* rsp_valid rsp_data* evt_* scan_out*}]
+# Ingress
+set_input_delay  {*}$outside -max 700 [get_ports in_valid]
+set_input_delay  {*}$outside -max 800 [get_ports {in_hdr* in_data*}]
+set_input_delay  {*}$outside -min 85  [get_ports in_valid]
+set_input_delay  {*}$outside -min 25  [get_ports {in_hdr* in_data*}]
+set_output_delay {*}$outside -max 800 [get_ports in_credit]
+set_output_delay {*}$outside -min 0   [get_ports in_credit]
 
-set_input_delay  {*}$outside -max 800 $slice_inputs
-set_input_delay  {*}$outside -min 0   $slice_inputs
-set_output_delay {*}$outside -max 800 $slice_outputs
-set_output_delay {*}$outside -min 0   $slice_outputs
+# Puts
+set_input_delay  {*}$outside -max 700 [get_ports put_grant]
+set_input_delay  {*}$outside -min 40  [get_ports put_grant]
+set_output_delay {*}$outside -max 800 [get_ports {put_req put_len* put_valid}]
+set_output_delay {*}$outside -min -5  [get_ports {put_req put_len* put_valid}]
+set_output_delay {*}$outside -max 300 [get_ports {put_last put_hdr* put_data*}]
+set_output_delay {*}$outside -min -25 [get_ports {put_last put_hdr* put_data*}]
+
+# Completions and responses
+set_input_delay  {*}$outside -max 700 [get_ports {cmp_valid cmp_data* rsp_credit}]
+set_input_delay  {*}$outside -min 35  [get_ports {cmp_valid cmp_data*}]
+set_input_delay  {*}$outside -min 70  [get_ports rsp_credit]
+set_output_delay {*}$outside -max 500 [get_ports rsp_valid]
+set_output_delay {*}$outside -min -25 [get_ports rsp_valid]
+set_output_delay {*}$outside -max 300 [get_ports rsp_data*]
+set_output_delay {*}$outside -min -30 [get_ports rsp_data*]
+
+# Control and counter events
+set_input_delay  {*}$outside -max 700 [get_ports {rst_n slice_id* cfg_*}]
+set_input_delay  {*}$outside -min 65  [get_ports {rst_n slice_id* cfg_*}]
+set_output_delay {*}$outside -max 700 [get_ports evt_*]
+set_output_delay {*}$outside -min -25 [get_ports evt_*]
+
+# Scan
+set_input_delay  {*}$outside -max 800 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 20  [get_ports scan_in*]
+set_output_delay {*}$outside -max 800 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]

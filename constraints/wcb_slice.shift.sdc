@@ -44,21 +44,47 @@ set_load 10 [all_outputs]
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# The functional ports keep their 800 ps budgets, and the scan ports get
-# 4000 ps of the 10000 ps shift cycle on each side.
+# The functional ports keep their functional budgets. The scan ports get
+# 4500 ps of the 10000 ps shift cycle outside, because the top's own scan
+# ports take 4000 ps and its wire to a slice pin up to 260 ps more
+# (Specification, section 3.3).
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set slice_inputs [get_ports {rst_n slice_id* in_valid in_hdr* in_data* put_grant cmp_valid cmp_data* rsp_credit cfg_*}]
-set slice_outputs [get_ports {in_credit put_req put_len* put_valid put_last put_hdr* put_data* rsp_valid rsp_data* evt_*}]
+# Ingress
+set_input_delay  {*}$outside -max 700 [get_ports in_valid]
+set_input_delay  {*}$outside -max 800 [get_ports {in_hdr* in_data*}]
+set_input_delay  {*}$outside -min 85  [get_ports in_valid]
+set_input_delay  {*}$outside -min 25  [get_ports {in_hdr* in_data*}]
+set_output_delay {*}$outside -max 800 [get_ports in_credit]
+set_output_delay {*}$outside -min 0   [get_ports in_credit]
 
-set_input_delay  {*}$outside -max 800  $slice_inputs
-set_input_delay  {*}$outside -min 0    $slice_inputs
-set_output_delay {*}$outside -max 800  $slice_outputs
-set_output_delay {*}$outside -min 0    $slice_outputs
+# Puts
+set_input_delay  {*}$outside -max 700 [get_ports put_grant]
+set_input_delay  {*}$outside -min 40  [get_ports put_grant]
+set_output_delay {*}$outside -max 800 [get_ports {put_req put_len* put_valid}]
+set_output_delay {*}$outside -min -5  [get_ports {put_req put_len* put_valid}]
+set_output_delay {*}$outside -max 300 [get_ports {put_last put_hdr* put_data*}]
+set_output_delay {*}$outside -min -25 [get_ports {put_last put_hdr* put_data*}]
 
-set_input_delay  {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0    [get_ports scan_in*]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+# Completions and responses
+set_input_delay  {*}$outside -max 700 [get_ports {cmp_valid cmp_data* rsp_credit}]
+set_input_delay  {*}$outside -min 35  [get_ports {cmp_valid cmp_data*}]
+set_input_delay  {*}$outside -min 70  [get_ports rsp_credit]
+set_output_delay {*}$outside -max 500 [get_ports rsp_valid]
+set_output_delay {*}$outside -min -25 [get_ports rsp_valid]
+set_output_delay {*}$outside -max 300 [get_ports rsp_data*]
+set_output_delay {*}$outside -min -30 [get_ports rsp_data*]
+
+# Control and counter events
+set_input_delay  {*}$outside -max 700 [get_ports {rst_n slice_id* cfg_*}]
+set_input_delay  {*}$outside -min 65  [get_ports {rst_n slice_id* cfg_*}]
+set_output_delay {*}$outside -max 700 [get_ports evt_*]
+set_output_delay {*}$outside -min -25 [get_ports evt_*]
+
+# Scan
+set_input_delay  {*}$outside -max 4500 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 20   [get_ports scan_in*]
+set_output_delay {*}$outside -max 4500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0    [get_ports scan_out*]

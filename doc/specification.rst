@@ -181,6 +181,69 @@ its pin, so each path across the boundary is one flop-to-flop hop, split
 between the two levels by the slice constraints. ``slice_id`` is static and
 tied at the top.
 
+Each budget is the top's part of the hop, counted from the mean arrival of
+``core_clk`` at the slice registers. For an input it is the arrival at the
+slice pin, the latest at SS for the maximum and the earliest at FF for the
+minimum. For an output it is the time from the slice pin to the top's capture
+register, with that register's setup or hold time and its clock arrival.
+Each value was measured on the top of run 12 with the slice's timing views
+and the sign-off extraction, as the slack that the top reads at the slice pin
+less the slack that the slice alone reads with budgets of 800 ps and 0 ps.
+The slice's own path and its hold cells are in both slacks and cancel.
+
+The budgets follow from the measured values by two rules:
+
+* The maximum is the latest value of the group plus at least 40 ps, rounded
+  up to 100 ps.
+* The minimum is the earliest value of the group less 5 ps, rounded down to
+  5 ps.
+
+The 5 ps covers a rebuild of the top that moves its clock or wires by that
+much. The views are already the cautious side there, because a flat session
+of both routed netlists read the earliest arrival at the binding pin of each
+input group but the scan inputs 0.5 to 5 ps later than the views. The 40 ps
+covers the spine paths at SS, where flat timing and the views differed by up
+to 29 ps. Hold binds at FF, so the minimums are taken there. At SS the
+outputs' values are up to 13 ps lower, which the slice's outputs cover with
+the hold slack that they keep at that corner.
+
+The measured values of run 12 and the budgets of the functional mode are
+given below in ps. ``slice_id`` has no path at the top and takes the control
+budget.
+
+=====================  ===================================  ====  ========  ======  ========  ======
+Group                  Ports                                Dir   Max, SS   Budget  Min, FF   Budget
+=====================  ===================================  ====  ========  ======  ========  ======
+Ingress valid          ``in_valid``                         in    609.3     700     94.5      85
+Ingress message        ``in_hdr``, ``in_data``              in    716.8     800     30.7      25
+Put grant              ``put_grant``                        in    645.5     700     49.8      40
+Completion             ``cmp_valid``, ``cmp_data``          in    618.5     700     41.6      35
+Response credit        ``rsp_credit``                       in    579.2     700     76.6      70
+Control                ``rst_n``, ``slice_id``, ``cfg_*``   in    652.1     700     72.2      65
+Scan                   ``scan_in``                          in    754.1     800     29.2      20
+Ingress credit         ``in_credit``                        out   677.6     800     8.5       0
+Put request            ``put_req``, ``put_len``,            out   749.3     800     1.0       -5
+                       ``put_valid``
+Put beat               ``put_last``, ``put_hdr``,           out   221.2     300     -15.7     -25
+                       ``put_data``
+Response valid         ``rsp_valid``                        out   412.5     500     -19.1     -25
+Response data          ``rsp_data``                         out   226.7     300     -22.3     -30
+Counter events         ``evt_*``                            out   659.4     700     -19.1     -25
+Scan                   ``scan_out``                         out   691.1     800     5.1       0
+=====================  ===================================  ====  ========  ======  ========  ======
+
+The put beat and the response data go to the top's egress and merge
+registers beside the slice, so they need a third of the time that the spine
+paths take. The negative minimums of the outputs come from the top's capture
+registers, which are clocked later than the slice registers. In ``shift``
+mode the functional ports keep these budgets. The top's own scan ports take
+4000 ps of the 10 ns cycle, and its wires to the slice scan pins up to 254 ps
+more, so the slice's scan ports take 4500 ps as their maximum in that mode,
+with the minimums above.
+
+The top's side of each budget is held by the top's own sign-off, which times
+the slice through its views.
+
 4. Transaction handling
 =======================
 
