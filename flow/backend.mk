@@ -19,7 +19,7 @@ SIGNOFF_JOBS  ?= 8
 # placement, $(5) stamp of the placement, $(6) GDS files of its blocks
 define backend_rules
 
-$(1)/cts.hash: flow/clock_tree.tcl flow/post_cts.tcl flow/$(2).tcl $(BACKEND_FILES) \
+$(1)/cts.hash: flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl flow/$(2).tcl $(BACKEND_FILES) \
                $(4) FORCE | $(5)
 	$$(update_hash)
 $(1)/cts.done: $(1)/cts.hash

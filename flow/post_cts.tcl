@@ -7,6 +7,15 @@ source $::env(FLOW_DIR)/backend.tcl
 load_with_tree 8_cts placement
 
 # ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+
+if {[info exists scan(order_by_leaf)] && $scan(order_by_leaf)} {
+    source $::env(FLOW_DIR)/scan_order.tcl
+    read_parasitics 8_cts placement
+}
+
+# ------------------------------------------------------------------------------
 # Dead buffers
 # ------------------------------------------------------------------------------
 

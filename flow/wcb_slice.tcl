@@ -106,6 +106,11 @@ set scan(blocks)      {}
 set scan(block_clock) {}
 set scan(sync_first)  {sync\.stage\[0\]}
 
+# Once the tree is built, each chain takes the flops of one clock leaf in a
+# row. Hops across leaves pay the skew and the derates below their branch
+# point, and in run 12 carried all of the 8,500 hold buffers on scan paths.
+set scan(order_by_leaf) 1
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
