@@ -92,6 +92,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "Buffered $buffered ports"
 
+# The repairs after this one keep every port buffer. Setup repair otherwise
+# takes out those that no hold buffer follows.
+set port_buffers [get_cells -quiet port_buffer*]
+if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
