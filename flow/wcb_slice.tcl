@@ -141,12 +141,13 @@ set cts(options)     {}
 
 # The hold margin covers the spread between estimated and extracted wires on
 # the short scan and port paths. Wider margins pad thousands of scan hops.
-# Every input port is registered at its pin and its minimum delay counts from
-# the mean clock arrival, so each needs about 70 ps of hold delay at SS: the
-# cap on hold buffers is raised from 20% to 40% of the cells.
+# With the port minimums of the constraints and the chains in leaf order,
+# hold repair needs 10 to 15% of the cells, so the cap stays at 20%.
 set post_cts(setup_margin) 5
 set post_cts(hold_margin)  3
-set post_cts(hold_buffers) 40
+set post_cts(hold_buffers) 20
+# Ends that meet the hold margin get no padding beyond it.
+set post_cts(pad_met_ends) 0
 set post_cts(port_buffer)  BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
