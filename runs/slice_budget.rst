@@ -221,8 +221,11 @@ maximum at least 800 ps).
    figures: period_ns=1 setup_slack_ns=0.004994 hold_slack_ns=0.006825 timed_endpoints=60752 ...
    SIGNOFF FAIL wcb_slice (not signed off): 7 passed; failed: sdc; not run: ...
 
-The port limits of the configuration have to take the budgets of the
-Specification, section 3.3, before the slice can sign off.
+The early check of the placed slice (``signoff run signoff/wcb_slice.toml
+--early build/wcb_slice/pnr/5_stitch.def --out build/so_early``), which CI
+runs on every landing, fails the same four ``sdc`` items. The port limits of
+the configuration have to take the budgets of the Specification, section
+3.3, before the slice can sign off and before CI passes.
 
 8. Checks over both levels
 ==========================
