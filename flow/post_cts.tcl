@@ -7,6 +7,15 @@ source $::env(FLOW_DIR)/backend.tcl
 load_with_tree 8_cts placement
 
 # ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+
+if {[info exists scan(order_by_leaf)] && $scan(order_by_leaf)} {
+    source $::env(FLOW_DIR)/scan_order.tcl
+    read_parasitics 8_cts placement
+}
+
+# ------------------------------------------------------------------------------
 # Dead buffers
 # ------------------------------------------------------------------------------
 
@@ -82,6 +91,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "Buffered $buffered ports"
+
+# The repairs after this one keep every port buffer. Setup repair otherwise
+# takes out those that no hold buffer follows.
+set port_buffers [get_cells -quiet port_buffer*]
+if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+}
 
 # ------------------------------------------------------------------------------
 # Repair
