@@ -10,6 +10,8 @@ GDS_SCRIPT    := flow/stream_gds.py
 KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS      := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 SIGNOFF_JOBS  ?= 8
+# --record, for a run whose figures become the run table's reference
+SIGNOFF_ARGS  ?=
 
 # ------------------------------------------------------------------------------
 # Stages shared by both levels
@@ -124,12 +126,12 @@ top-bumps: $(TOP)/reports/bump_sources.toml
 # slice's verdict. Each run writes its own log beside its report.
 signoff-slice: $(SLICE)/gds.done
 	@mkdir -p build/signoff
-	signoff run signoff/wcb_slice.toml -j $(SIGNOFF_JOBS) > build/signoff/wcb_slice.log 2>&1; \
+	signoff run signoff/wcb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/wcb_slice.log 2>&1; \
 	    status=$$?; tail -3 build/signoff/wcb_slice.log; exit $$status
 
 signoff-top: $(TOP)/gds.done $(SLICE)/handoff.done
 	@mkdir -p build/signoff
-	signoff run signoff/wcb_top.toml -j $(SIGNOFF_JOBS) > build/signoff/wcb_top.log 2>&1; \
+	signoff run signoff/wcb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/wcb_top.log 2>&1; \
 	    status=$$?; tail -3 build/signoff/wcb_top.log; exit $$status
 
 signoff-levels: signoff-slice
