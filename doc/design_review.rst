@@ -211,3 +211,41 @@ pending write in the review, races, backpressure, first random and workload
 runs. A placed write waited at most 2 cycles for the bank, while a put's
 first read came at least 4 cycles after its request. The gate is kept as the
 rule that the specification states, and a mutant of it can survive the bench.
+
+5. Closure findings
+===================
+
+The first full pass of both levels (run 12) raised the findings below. They
+have the same form as section 2; the runs that close them are listed in
+``runs/`` and in the run table.
+
+=====  ==============================================  ========  ============================================  ==================================
+ID     Failing case                                    Severity  Fix, or reason for none                       Covered by
+=====  ==============================================  ========  ============================================  ==================================
+DR-19  A bump feeds only the two or three M9 straps    serious   The top grid gives each slice M7 straps       Breakdown and grid trials in
+       of its net under its pad. The core grid's M8              (0.544 um, 6 um pitch) and 2 um M8 straps on  ``runs/top_ir.rst``; the top's
+       does not cross the slices, so the rest are                a 6 um pitch of its own, joined to the        whole sign-off runs on the new
+       fed sideways through the slices' 0.288 um M6              slices' M6 and to every crossing M9 strap     grid (``runs/closure.rst``).
+       straps: 4.10% (VDD) and 4.29% (VSS) against               (Specification, section 9).
+       2% in run 12.
+DR-20  The supply via stacks of run 12 leave M6 and    minor     The spine's M5 to M8 stacks are capped at     ``signoff run --only drc`` on the
+       M7 landing pads as wide as the strap they                 five rows (0.51 um pads), and the slices are  grid of commit 7e3ea8d, and the
+       meet (M6.W.2, 344 markers; M7.W.2, 1,825).                joined through M7 straps instead of stacks.   whole runs.
+DR-21  The kit update raises M1 to M7 capacitance by   serious   Estimated before the ECO: flat insertion      ``runs/kit_estimate.rst``;
+       12% and bans the smallest drives, while the               577.9 ps on the updated RC, the top's         ECO trial on the run-12 layouts in
+       slice closed with +4.5 ps of setup and                    counters 92 ps short after the swaps and      ``runs/kit_eco.rst`` (+5.8 ps
+       ``core_clk`` insertion stood 45 ps under its              mended by repair; both levels judged          slice, +51.3 ps top, insertion
+       600 ps limit.                                             closable by ECO, so no pre-update change.     582.2 ps).
+DR-22  Every slice port was budgeted 800 ps outside    serious   Budgets derived by port group from the        ``runs/slice_budget.rst`` (run 13):
+       and 0 ps minimum. The real minimum is the top             measured top paths at SS and FF               hold buffers 14,670 to 5,856,
+       register's clock-to-output and wire, so each              (Specification, section 3.3), scan chains     cells 53,285 to 44,539.
+       slice carried 14,670 hold buffers, 58% of                 reordered by clock leaf after the tree, and
+       them on scan hops across leaves.                          no hold padding of ends within margin.
+DR-23  The flat timing check read the router's         minor     The flat sessions read the sign-off           ``runs/flat_timing.rst``,
+       parasitics, which differ from the sign-off                extraction of each level, one corner a        section 7.
+       extraction on the long spine paths.                       session. On run 12 setup read +71.5 ps
+                                                                 (was +64.8) and insertion 573.3 ps (was
+                                                                 554.7).
+DR-24  ``make signoff`` ended with "SIGNOFF MET",      minor     The summary names its lines for the parts     ``make signoff`` of run 14.
+       a word the sign-off command does not use.                 and copies each level's own verdict line.
+=====  ==============================================  ========  ============================================  ==================================
