@@ -272,6 +272,8 @@ um on 6 um (commit 7e3ea8d)
 the same, routed top of 7e3ea8d           all     2.01%             1.86%
 the same, top cells alone (sign-off ir)   top     1.93%             1.83%
 and spine stacks capped at 5 rows         all     1.70%             1.57%
+the same, routed (sign-off ir check,      all     1.78%             1.70%
+whole run on commit 6cdfeeb)
 ========================================  ======  ================  ================
 
 2.3 What the rows show
@@ -304,5 +306,9 @@ west end (1.68%) on VDD, and 1.57% on VSS.
 Sign-off's own ir check with the slices loaded runs only in a whole run,
 which reads each slice's power from the slice's own sign-off run on the same
 layout; the ``--only power,ir`` runs on these layouts loaded the top's cells
-alone (21.8 mW). The estimate uses the sheet resistances that sign-off's ir
+alone (21.8 mW). The last row comes from a whole top run on the slice of
+run 12 (commit 6cdfeeb), whose slice run had passed on the same layout: it
+passed all 24 checks that it reached, ir among them with every slice at
+47 mW, and was stopped before drc and mutants to leave the machine to run 14
+(``runs/closure.rst``). The estimate uses the sheet resistances that sign-off's ir
 check states for this kit, and it matched that check on run 12.
