@@ -60,9 +60,11 @@ $(1)/gds.done: $(1)/gds.hash
 $(1)/handoff.hash: flow/handoff.tcl $(BACKEND_FILES) $(1)/gds.hash FORCE | $(1)/gds.done
 	$$(update_hash)
 $(1)/handoff.done: $(1)/handoff.hash
+	@rm -rf $(1)/handoff
 	$$(call run_stage,$(1)/logs/3_handoff_SS,env $(3) VIEW_CORNER=SS $$(PNR_RUN) flow/handoff.tcl)
 	$$(call run_stage,$(1)/logs/3_handoff_TT,env $(3) VIEW_CORNER=TT $$(PNR_RUN) flow/handoff.tcl)
 	$$(call run_stage,$(1)/logs/3_handoff_FF,env $(3) VIEW_CORNER=FF $$(PNR_RUN) flow/handoff.tcl)
+	@rm -f $(1)/handoff/$(2).spef
 	@touch $$@
 
 endef
@@ -76,11 +78,18 @@ $(eval $(call eco_rules,$(TOP_ECO),wcb_top,$(TOP_ECO_ENV),$(TOP),$(TOP)/final.do
 
 $(TOP_ECO)/route.hash: $(SLICE_ECO)/handoff.hash
 
-eco-slice: $(SLICE_ECO)/handoff.done
-eco-top:   $(TOP_ECO)/handoff.done
-eco:       eco-slice eco-top
+# The levels after the update get the same views and the same check.
+$(eval $(call handoff_spef_rule,$(SLICE_ECO),wcb_slice))
+$(eval $(call handoff_spef_rule,$(TOP_ECO),wcb_top))
 
-.PHONY: eco eco-slice eco-top
+eco-slice: $(SLICE_ECO)/handoff.done $(call handoff_spefs,$(SLICE_ECO),wcb_slice)
+	@$(call check_handoff,$(SLICE_ECO),wcb_slice)
+eco-top: $(TOP_ECO)/handoff.done $(call handoff_spefs,$(TOP_ECO),wcb_top)
+	@$(call check_handoff,$(TOP_ECO),wcb_top)
+eco: eco-slice eco-top
+handoff-update: eco
+
+.PHONY: eco eco-slice eco-top handoff-update
 
 # ------------------------------------------------------------------------------
 # Checks of the update

@@ -59,9 +59,11 @@ $(1)/gds.done: $(1)/gds.hash
 $(1)/handoff.hash: flow/handoff.tcl $(BACKEND_FILES) $(1)/gds.hash FORCE | $(1)/gds.done
 	$$(update_hash)
 $(1)/handoff.done: $(1)/handoff.hash
+	@rm -rf $(1)/handoff
 	$$(call run_stage,$(1)/logs/16_handoff_SS,env $(3) VIEW_CORNER=SS $(PNR_RUN) flow/handoff.tcl)
 	$$(call run_stage,$(1)/logs/16_handoff_TT,env $(3) VIEW_CORNER=TT $(PNR_RUN) flow/handoff.tcl)
 	$$(call run_stage,$(1)/logs/16_handoff_FF,env $(3) VIEW_CORNER=FF $(PNR_RUN) flow/handoff.tcl)
+	@rm -f $(1)/handoff/$(2).spef
 	@touch $$@
 
 doc/images/$(2)_routed.png: $(1)/final.done flow/picture.tcl
@@ -81,6 +83,28 @@ $(eval $(call backend_rules,$(SLICE),wcb_slice,$(SLICE_ENV),$(SLICE)/report.hash
 $(eval $(call backend_rules,$(TOP),wcb_top,$(TOP_ENV),$(TOP)/report.hash,$(TOP)/report.done,$(SLICE)/pnr/final.gds))
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The kit has one set of extraction rules for every corner, so each corner's
+# SPEF is a copy of the one extraction. The copies follow the views' stamp,
+# so that views built before there were copies are completed without a new
+# session.
+HANDOFF_CORNERS := SS TT FF
+
+# $(1) level folder, $(2) level name
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(2)_$(corner).spef)
+check_handoff = bash scripts/check_handoff.sh $(2) $(1)/handoff
+
+define handoff_spef_rule
+$(call handoff_spefs,$(1),$(2)): $(1)/handoff.done
+	cp $(1)/pnr/final.spef $$@
+endef
+
+$(eval $(call handoff_spef_rule,$(SLICE),wcb_slice))
+$(eval $(call handoff_spef_rule,$(TOP),wcb_top))
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
@@ -89,7 +113,8 @@ slice-route-global: $(SLICE)/grt.done
 slice-route:        $(SLICE)/route.done
 slice-final:        $(SLICE)/final.done
 slice-gds:          $(SLICE)/gds.done
-slice-handoff:      $(SLICE)/handoff.done
+slice-handoff:      $(SLICE)/handoff.done $(call handoff_spefs,$(SLICE),wcb_slice)
+	@$(call check_handoff,$(SLICE),wcb_slice)
 slice-picture:      doc/images/wcb_slice_routed.png
 
 top-cts:            $(TOP)/cts.done
@@ -97,7 +122,8 @@ top-route-global:   $(TOP)/grt.done
 top-route:          $(TOP)/route.done
 top-final:          $(TOP)/final.done
 top-gds:            $(TOP)/gds.done
-top-handoff:        $(TOP)/handoff.done
+top-handoff:        $(TOP)/handoff.done $(call handoff_spefs,$(TOP),wcb_top)
+	@$(call check_handoff,$(TOP),wcb_top)
 top-picture:        doc/images/wcb_top_routed.png
 
 cts:      slice-cts top-cts
@@ -105,6 +131,25 @@ route:    slice-route top-route
 gds:      slice-gds top-gds
 handoff:  slice-handoff top-handoff
 pictures: slice-picture top-picture
+
+# The view check must fail on the slice's views without their FF Liberty,
+# which the case links from the routed slice.
+HANDOFF_CASE := $(CHECKS_DIR)/handoff_case
+
+check-handoff-case: slice-handoff
+	@rm -rf $(HANDOFF_CASE)
+	@mkdir -p $(HANDOFF_CASE)/handoff
+	@ln -s $(CURDIR)/$(SLICE)/handoff/* $(HANDOFF_CASE)/handoff/
+	@rm $(HANDOFF_CASE)/handoff/wcb_slice_FF.lib
+	@if $(call check_handoff,$(HANDOFF_CASE),wcb_slice) > $(HANDOFF_CASE).log 2>&1; then \
+		cat $(HANDOFF_CASE).log; echo "CASE WRONG: the view check passed"; exit 1; \
+	elif grep -q '^  missing or empty: wcb_slice_FF.lib$$' $(HANDOFF_CASE).log; then \
+		cat $(HANDOFF_CASE).log; echo "CASE OK: the view check finds the FF Liberty missing"; \
+	else \
+		cat $(HANDOFF_CASE).log; echo "CASE WRONG: the view check failed for another reason"; exit 1; \
+	fi
+
+check-cases: check-handoff-case
 
 # ------------------------------------------------------------------------------
 # Bumps
@@ -187,4 +232,4 @@ signoff:
 
 .PHONY: slice-cts slice-route-global slice-route slice-final slice-gds slice-handoff slice-picture \
         top-cts top-route-global top-route top-final top-gds top-handoff top-picture \
-        cts route gds handoff pictures top-bumps signoff-slice signoff-top signoff-levels signoff
+        cts route gds handoff pictures check-handoff-case top-bumps signoff-slice signoff-top signoff-levels signoff
