@@ -10,11 +10,13 @@ Denebola-WCB Integration Notes
 ===================
 
 Denebola-WCB (``wcb_top``) is placed once in the NIC, between the host link
-controller and the fabric port. It takes host link traffic on its west edge,
-sends puts to the fabric on its east edge, and is configured through the
-register port on its south edge. Its ports, messages and registers are
-defined in the Denebola-WCB Interface Definition, and its design, floorplan
-and clocking in the Denebola-WCB Specification.
+controller and the fabric port. It is a hard block of 833.328 x 379.350 um
+that holds its eight ``wcb_slice`` partitions, so the chip integrates
+``wcb_top`` alone. It takes host link traffic on its west edge, sends puts to
+the fabric on its east edge, and is configured through the register port on
+its south edge. Its ports, messages and registers are defined in the
+Denebola-WCB Interface Definition, and its design, floorplan and clocking in
+the Denebola-WCB Specification.
 
 The block's neighbours are listed below by edge.
 
@@ -28,181 +30,412 @@ South       NIC register bus, reset and   register port, ``core_rst_n``,
 Southwest   NIC clock tile                ``core_clk``
 ==========  ============================  ==========================================
 
-2. Integration rules
+The figures in these notes come from three layouts, which the run table in
+``runs/`` lists. Run 12 is the routed database of both levels before the kit
+update. Run 13 is a rebuild of the slice alone on its derived port budgets,
+which the top has not yet been built on. The ECO trial is the kit update
+applied by ECO to the run-12 layouts (record "Kit update by ECO on the
+run-12 layouts"). Each table names the layout of each figure.
+
+2. Hand-off views
+=================
+
+2.1 Views
+---------
+
+Make writes the views of each level into a ``handoff`` folder of the build
+tree. The views of one level are listed below, for ``wcb_top`` and in the
+same way for ``wcb_slice``.
+
+=====================  =======================  ===================================================
+View                   File                     Content
+=====================  =======================  ===================================================
+GDS                    ``wcb_top.gds``          layout, with the slices' layout merged in
+LEF                    ``wcb_top.lef``          abstract with signal pins, power pins and
+                                                blockages of every routing layer in use
+Liberty                ``wcb_top_SS.lib``,      timing model at each corner, written from the
+                       ``_TT.lib``,             routed level with propagated clocks
+                       ``_FF.lib``
+Netlist                ``wcb_top.v``            routed gate-level Verilog with the scan chains
+                                                stitched, without fill and tap cells
+SPEF                   ``wcb_top_SS.spef``,     parasitics of each corner
+                       ``_TT.spef``,
+                       ``_FF.spef``
+SDC, functional mode   ``wcb_top.func.sdc``     constraints written after the clock tree
+SDC, scan shift mode   ``wcb_top.shift.sdc``    constraints as kept in the repository
+=====================  =======================  ===================================================
+
+The top's netlist and SPEF hold the top's own cells and nets, with each slice
+as an instance of ``wcb_slice``. A flat netlist or parasitics of the block
+therefore take the slice's netlist and SPEF as well, once for each of the
+eight instances (``u_slice0`` to ``u_slice7``).
+
+The SPEF files of the three corners are equal. The kit has one set of
+extraction rules for every corner, so the router's extraction, which the
+views carry, gives one result, and the corners differ in their libraries
+only. The sign-off extraction of the same layout reads the clock slightly
+slower (section 3.2), and the sign-off figures in these notes come from it.
+
+The functional SDC is written by the router from the repository's
+constraints once the clock tree is built. Its clocks are propagated, and
+each port delay is referred to the clock pin of one register that arrives
+at the mean arrival of the port registers (``-reference_pin``). It holds no
+driving cells, because they were taken out for the timing models. The shift SDC is a copy of the repository's constraint file.
+It takes the mean clock arrival from the SDC helper of the sign-off command,
+so it can be read only where that command is installed. Port drivers and
+loads for both modes are given in section 6.
+
+The Liberty views time the SRAMs from their typical-only models (0.7 V,
+25 C, derated by 10% at SS), and the top's views time each slice from the
+slice's own Liberty views. Their figures are therefore estimates. The
+folder also holds the constraints that the timing models were written with
+(``.views.sdc``), which integration does not need.
+
+2.2 Folders and make targets
+----------------------------
+
+The views are built from a clean checkout by the make targets below. The
+post-update targets first build the updated kit and the pre-update levels
+if they are missing.
+
+=================  ======================================  ==========================
+Database           Folder                                  Make target
+=================  ======================================  ==========================
+Slice, before      ``build/wcb_slice/handoff``             ``make slice-handoff``
+Top, before        ``build/wcb_top/handoff``               ``make top-handoff``
+Both, before                                               ``make handoff``
+Slice, after       ``build/wcb_slice_eco/handoff``         ``make eco-slice``
+Top, after         ``build/wcb_top_eco/handoff``           ``make eco-top``
+Both, after                                                ``make handoff-update``
+=================  ======================================  ==========================
+
+Every target ends with ``scripts/check_handoff.sh``, which fails the target
+when a view of the level is missing or empty, or does not name the level in
+its header. It prints one line per level, for example ``HANDOFF PASS
+wcb_top: 11 views in build/wcb_top/handoff``. The chip integrates the
+post-update views of ``wcb_top``.
+
+3. Clocks and resets
 ====================
 
-The block relies on the rules of the Denebola-WCB Interface Definition,
-section 5, which the link controller and the fabric port must keep. The notes
-below say how each rule is usually kept and how a breach shows.
+3.1 Entry points
+----------------
 
-2.1 Request limit
+Every clock and reset pin is on the south edge near the southwest corner, on
+M5. The positions are those of run 12 and are kept by the update.
+
+==============  ===================  ==========================================
+Pin             Position (x, y)      Use
+==============  ===================  ==========================================
+``core_clk``    13.980, 0 um         1.0 GHz core clock from the NIC clock tile
+``core_rst_n``  20.700, 0 um         core reset, active low, asynchronous
+``reg_clk``     22.236, 0 um         100 MHz register clock, asynchronous
+``reg_rst_n``   23.772, 0 um         register reset, active low, asynchronous
+==============  ===================  ==========================================
+
+Both resets are synchronized inside the block, so they can be driven from
+any clock or from none. In scan shift both clocks run at 100 MHz with
+``scan_en`` at 1, and ``scan_en`` must be 0 in functional mode.
+
+3.2 Core clock insertion
+------------------------
+
+The block's ``core_clk`` tree reaches every register and SRAM clock pin of
+both levels from the ``core_clk`` pin. The chip's clock tree must balance the
+link controller's and the fabric port's registers with the block's port
+registers, because the port budgets of section 6 count from the mean clock
+arrival at the port registers. An unbalanced tree takes time from the
+neighbour's budget or from the block's. The insertion that the block
+presents is given below, measured flat over both levels with the sign-off
+extraction where it is marked so, and with the router's extraction
+otherwise.
+
+=========================================  ==========  ===========  ========  ======================
+Figure                                     Before      After        Limit     Source
+=========================================  ==========  ===========  ========  ======================
+Latest register, SS, sign-off extraction   573.3 ps                 600 ps    run 12
+Latest register, SS                        554.7 ps    582.2 ps     600 ps    run 12, ECO trial
+Spread, SS, sign-off extraction            54.1 ps                  100 ps    run 12
+Spread, SS                                 52.8 ps     63.4 ps      100 ps    run 12, ECO trial
+Latest register, FF, sign-off extraction   410.3 ps                           run 12
+Latest register, FF                        392.3 ps    415.1 ps               run 12, ECO trial
+Mean register arrival, top alone, SS       549 ps                             run 12 sign-off
+Port register skew, SS                     12.7 ps                  50 ps     run 12 sign-off
+=========================================  ==========  ===========  ========  ======================
+
+The latest register of run 12 is ``u_slice0/age_limit_q[7]``. The insertion
+has moved by up to 40 ps from one build of the top to the next, which is more
+than the margin that it keeps (section 9).
+
+``reg_clk`` has no insertion limit. Its port budgets count from its arrival
+at the register port's flops.
+
+3.3 Power-up
+------------
+
+Both resets are asserted at power-up. ``reg_rst_n`` must stay low for at
+least 4 ``reg_clk`` edges before ``core_rst_n`` rises, or the register
+crossing can perform one phantom access. ``core_rst_n`` must stay low for at
+least 8 ``core_clk`` edges, and ``core_clk`` must run while it is low. After
+``core_rst_n`` rises, each slice clears its directory, and ``ing_ready``
+stays low for about 260 cycles. The ``READY`` bit of ``STATUS`` rises with
+it. The link controller needs no special handling, because it waits on
+``ing_ready`` as on any stall.
+
+3.4 Core reset in operation
+---------------------------
+
+A core reset in operation is applied to the block, the link controller and
+the fabric port together, in the following sequence.
+
+1. ``core_rst_n`` falls. From the eighth ``core_clk`` edge after the fall,
+   ``ing_ready``, ``hrsp_valid`` and ``fput_valid`` are low. A put cut short
+   is not completed, and the fabric port drops it in its own reset.
+2. While the core domain is in reset, credits and completions that reach the
+   block are discarded.
+3. ``core_rst_n`` rises. The block starts with no fabric credits, and the
+   fabric port returns its credits afresh, the first in cycle 16 or later
+   (section 7.3).
+4. Each slice clears its directory, and ``ing_ready`` rises when all eight
+   have finished.
+
+3.5 Register reset
+------------------
+
+``reg_rst_n`` resets the register domain alone and leaves traffic running. It
+must stay low for at least 3 ``reg_clk`` edges. A register access in
+progress is dropped without a late or phantom acknowledge, and ``reg_ack``
+stays low while the domain is in reset. An access raised in the first cycle
+after the reset ends is performed normally.
+
+4. Power
+========
+
+4.1 Power pins
+--------------
+
+The block's power pins are its M9 straps, which run north to south over the
+whole outline. The two nets alternate, and the chip's bumps land on them.
+The pins of the run-12 abstract are given below, and the update keeps them.
+
+=====  =====  ========  ===================  ======
+Net    Layer  Width     Pitch of the net     Straps
+=====  =====  ========  ===================  ======
+VDD    M9     2.0 um    6.0 um               138
+VSS    M9     2.0 um    6.0 um               139
+=====  =====  ========  ===================  ======
+
+The slices route on M1 to M6 and the top on M1 to M7, and M8 and M9 carry
+power only. The abstract blocks M1 to M9 over the whole outline, so no chip
+signal is routed over the block.
+
+4.2 Bump model and IR-drop split
+--------------------------------
+
+The static IR-drop limit of the Specification is 3% per rail, counted from
+the chip's supply bumps to the cells. Because the drops of the two levels
+add, the limit is split between them as below.
+
+=============  ======  ==============================================
+Level          Share   Sources of the analysis
+=============  ======  ==============================================
+``wcb_slice``  1%      the slice's M6 power pins
+``wcb_top``    2%      the chip's bumps
+=============  ======  ==============================================
+
+The top's analysis assumes that the chip's bumps stand over the block on a
+square grid of 50 um for each rail, with 16 um pads, and that the VSS grid is
+offset from the VDD grid by 25 um in both axes. Each bump feeds every M9
+strap of its net under its pad, at three points 6 um apart along the strap.
+A chip bump plan that puts fewer bumps over the block than this model
+invalidates the top's IR-drop figures. ``make top-bumps`` writes the feed
+points of the model for a routed top (``build/wcb_top/reports/bump_sources.toml``).
+
+Each SRAM is counted at 5 mW in the analysis, and the cells' power comes
+from the sustained workload. The power at TT on that workload is given
+below.
+
+==========================  ===========  ======================
+Figure                      Power        Source
+==========================  ===========  ======================
+Block                       397.5 mW     run 12 sign-off
+Eight slices of the block   376.0 mW     run 12 sign-off
+One slice                   47.0 mW      run 12 sign-off
+One slice                   46.9 mW      run 13 sign-off
+==========================  ===========  ======================
+
+5. Scan
+=======
+
+The block has 16 scan chains, each between ``scan_in[i]`` and
+``scan_out[i]`` on the south edge, and one ``scan_en`` for all. Chains 0 to
+14 hold the ``core_clk`` flops, each a run of top flops and whole slice
+chains, and chain 15 holds the 64 ``reg_clk`` flops of the register port. No
+chain crosses a clock domain. Shift runs at 100 MHz on both clocks with
+``scan_en`` at 1. The chain lengths of run 12 are given below in flops, and
+the ECO keeps every scan connection.
+
+=====  ======  ==========  =====  ======  ==========
+Chain  Clock   Flops       Chain  Clock   Flops
+=====  ======  ==========  =====  ======  ==========
+0      core    7,600       8      core    7,659
+1      core    7,080       9      core    10,619
+2      core    7,361       10     core    7,362
+3      core    7,080       11     core    7,949
+4      core    9,109       12     core    10,620
+5      core    7,080       13     core    7,332
+6      core    7,361       14     core    10,619
+7      core    7,080       15     reg     64
+=====  ======  ==========  =====  ======  ==========
+
+The chains hold 121,975 flops in all. The longest takes 10,620 shift cycles,
+or 106.2 us at 100 MHz, for each load. Every chain shifted its pattern after
+exactly its length in the project's scan shift simulation of run 12 and of
+the ECO trial.
+
+6. Port budgets
+===============
+
+Each port budget is the part of the cycle that the block leaves to its
+neighbour, counted from the mean ``core_clk`` arrival at the block's port
+registers. An input delay is the latest (maximum) or earliest (minimum)
+arrival at the block's pin, and an output delay is the time that the
+neighbour needs after the pin. The register port and ``scan_in[15]`` and
+``scan_out[15]`` count from the mean ``reg_clk`` arrival. The budgets are
+given below in ps for the functional mode (1.0 ns ``core_clk``) and the
+scan shift mode (10 ns on both clocks).
+
+===================  ==============================================  ===  ========  ========  =======
+Interface            Ports                                           Dir  Maximum,  Maximum,  Minimum
+                                                                          func      shift
+===================  ==============================================  ===  ========  ========  =======
+Host ingress         ``ing_valid``, ``ing_hdr``, ``ing_data``,       in   400       400       0
+                     ``hrsp_ready``
+Host response        ``ing_ready``, ``hrsp_valid``, ``hrsp_data``    out  450       450       0
+Fabric completion    ``fput_credit``, ``fcmp_valid``, ``fcmp_data``  in   500       500       0
+Fabric put           ``fput_valid``, ``fput_last``, ``fput_hdr``,    out  500       500       0
+                     ``fput_data``
+Register port        ``reg_req``, ``reg_we``, ``reg_addr``,          in   4000      4000      0
+                     ``reg_wdata``
+Register port        ``reg_ack``, ``reg_rdata``                      out  4000      4000      0
+Scan                 ``scan_in``                                     in   500       4000      0
+Scan                 ``scan_out``                                    out  500       4000      0
+===================  ==============================================  ===  ========  ========  =======
+
+Every input is assumed to be driven no weaker than ``BUFx4_ASAP7_75t_L``, and
+every output to drive at most 10 fF. The resets are asynchronous, so only
+their wire to the first synchronizer stage is bounded, to 1000 ps, and hold
+does not apply to them. The block meets every budget at SS and FF in both
+modes in its sign-off of run 12 (setup +63.2 ps and hold +9.8 ps at worst)
+and in the sign-off timing of the ECO trial (+51.3 ps and +7.2 ps).
+
+7. Integration rules
+====================
+
+7.1 Rules
+---------
+
+The block relies on the integration rules of the Denebola-WCB Interface
+Definition, section 5, which the link controller and the fabric port must
+keep. They are listed below with the neighbour that keeps each and what
+shows a breach.
+
+===============================================  =================  =================================
+Rule                                             Kept by            A breach shows as
+===============================================  =================  =================================
+At most 8 requests (``REQ_OWN``, ``SNOOP``)      link controller    ``REQ_LIMIT_ERRORS`` above 0,
+outstanding at the block                                            stalled input
+Exactly one completion for each put              fabric port        put entries held, puts stop
+Each completion within the latency limit of      fabric port        put rate below one beat per
+its put's length                                                    cycle
+``core_rst_n`` also resets the link controller   reset control      credits out of step
+and the fabric port
+At most 255 fabric credits outstanding           fabric port        credits lost
+The host answers every ``SNOOP`` without         host               deadlock
+waiting for its own outstanding requests
+The host sends its ``SNP_RSP`` for a line        host               a parked request
+before a new ``REQ_OWN`` for that line
+At most one forwarded ``SNOOP`` per line         host               not defined
+outstanding
+A request held back for the limit holds back     link controller    deadlock
+no ``EVICT`` or ``SNP_RSP`` behind it
+``reg_rst_n`` low for at least 4 ``reg_clk``     reset control      one phantom register access
+edges before ``core_rst_n`` rises at power-up
+No ``fput_credit`` before cycle 16 after         fabric port        fewer credits held than granted
+``core_rst_n`` rises
+Every host response taken within a bounded       link controller    deadlock of both streams
+time, whatever ``ing_ready`` does, with room
+for 64 ``SNP_RSP`` messages
+===============================================  =================  =================================
+
+The sections below say how the main rules are usually kept.
+
+7.2 Request limit
 -----------------
 
-The link controller must keep at most 8 requests (``REQ_OWN`` and ``SNOOP``)
-outstanding at the block. A counter in the link controller keeps the rule.
-It is raised on each request accepted, and lowered at the host response
-handshake of each ``GRANT`` and of each ``CMP`` of kind 1. Note that a ``CMP`` of kind 0
+A counter in the link controller keeps the request limit. It is raised on
+each request accepted, and lowered at the host response handshake of each
+``GRANT`` and of each ``CMP`` of kind 1. Note that a ``CMP`` of kind 0
 answers an ``EVICT`` and is not counted.
 
 Each slice has 8 parking entries, and a parked request is still outstanding.
 The limit is therefore what keeps the block free of deadlock when requests
 wait on ``SNP_RSP`` messages from the host. ``STATUS`` shows the number of
 requests outstanding, and ``REQ_LIMIT_ERRORS`` counts requests accepted while
-8 were outstanding. A nonzero ``REQ_LIMIT_ERRORS`` means the link controller
-has broken the rule, and the block can then stall its input.
+8 were outstanding.
 
-2.2 Fabric completions
-----------------------
+7.3 Fabric completions and credits
+----------------------------------
 
-The fabric port must return exactly one completion for each put, carrying the
-put tag (Denebola-WCB Interface Definition, section 3.4), in any order. Each
-slice holds 16 put entries until their completions return. A missing
-completion holds its entry for good, and a slice with all 16 entries held
-sends no more puts.
+The fabric port returns one completion for each put, carrying the put tag
+(Denebola-WCB Interface Definition, section 3.4), in any order. Each slice
+holds 16 put entries until their completions return, and a slice with all
+16 held sends no more puts.
 
 The block sends one put beat per cycle while every completion returns within
-the latency limit of its put's length, counted from the put's first beat at
-``fput_*``: 480 cycles for full 256-byte puts, 224 for two-line puts and 96
-for one-line puts (Denebola-WCB Interface Definition, section 4.3). Traffic
-that leaves lines uncombined, such as random lines or ``COMBINE_EN`` low,
-produces one-line puts. Longer latency lowers the put rate and loses no data.
-
-The block holds at most 255 fabric credits, so the fabric port's credit pool
-for the block should not exceed 255 beats.
-
-2.3 Common core reset
----------------------
-
-``core_rst_n`` is the NIC core reset and must also reset the link controller
-and the fabric port. The block drops its credits, its puts in flight and its
-open transactions in a core reset, and the neighbours must do the same so
-that both sides of each credit interface start afresh together.
+the latency limit of its put's length, counted from the put's first beat:
+480 cycles for 256-byte puts, 224 for two-line puts and 96 for one-line puts
+(Denebola-WCB Interface Definition, section 4.3). Random lines and
+``COMBINE_EN`` low produce one-line puts. Longer latency lowers the put rate
+and loses no data. The fabric port's credit pool for the block should not
+exceed 255 beats.
 
 The fabric port must keep ``fput_credit`` low until cycle 16 after
 ``core_rst_n`` rises, where cycle 0 is the first cycle with ``core_rst_n``
-high. This holds at power-up and after every core reset. The block's credit
-count leaves reset through the reset synchronizer and the reset pipeline, and
-counts credits from cycle 6, or cycle 7 when the rise just misses a
-``core_clk`` edge. A credit sent earlier is lost, and the block then holds
-fewer credits than the fabric port has granted until the next core reset. A
-fabric port with a pool of only a few puts can then hang. ``STATUS`` shows the
-credits that the block holds.
+high, at power-up and after every core reset. The block counts credits from
+cycle 6, or cycle 7 when the rise just misses a ``core_clk`` edge. A credit
+sent earlier is lost until the next core reset, and a fabric port with a
+pool of only a few puts can then hang. ``STATUS`` shows the credits that the
+block holds.
 
-2.4 Host responses
+7.4 Host responses
 ------------------
 
-The link controller must take every host response within a bounded time,
-whatever ``ing_ready`` does. A slice takes its next ingress message only
-while its response queue has room, so a controller that waits for the block
-to accept an ingress message before it takes a response can stop both
-streams for good. Only a core reset then clears the block. The slices can
-have 64 ``SNOOP`` messages outstanding at the host (8 snoop entries in each
-of 8 slices), so the controller needs room for 64 ``SNP_RSP`` messages, with
-their data, that wait for ``ing_ready``.
+A slice takes its next ingress message only while its response queue has
+room, so a link controller that waits for the block to accept an ingress
+message before it takes a response can stop both streams for good. Only a
+core reset then clears the block. The slices can have 64 ``SNOOP`` messages
+outstanding at the host (8 snoop entries in each of 8 slices), so the
+controller needs room for 64 ``SNP_RSP`` messages, with their data, that
+wait for ``ing_ready``.
 
-3. Reset sequencing
-===================
-
-3.1 Power-up
-------------
-
-Both resets are asserted at power-up. They may be released in either order,
-because the register crossing returns to idle from a reset of either side.
-``core_rst_n`` must be low for at least three ``core_clk`` edges, and
-``core_clk`` must run while it is low. After ``core_rst_n`` rises, each slice
-clears its directory, and ``ing_ready`` stays low for about 260 cycles. The
-``READY`` bit of ``STATUS`` rises with it. The link controller needs no
-special handling, because it waits on ``ing_ready`` as on any stall.
-
-3.2 Core reset in operation
----------------------------
-
-A core reset in operation is applied to the block, the link controller and the
-fabric port together. The sequence is as follows.
-
-1. ``core_rst_n`` falls. Within the synchronizer's delay the block lowers
-   ``ing_ready``, ``hrsp_valid`` and ``fput_valid``. A put cut short is not
-   completed, and the fabric port drops it in its own reset.
-2. While the core domain is in reset, credits and completions that reach the
-   block are discarded.
-3. ``core_rst_n`` rises. The block starts with no fabric credits, and the
-   fabric port returns its credits afresh.
-4. Each slice clears its directory, and ``ing_ready`` rises when all eight
-   have finished.
-
-The block leaves reset a few cycles after ``core_rst_n`` rises, because the
-reset passes a synchronizer and the reset pipeline along the spine. The
-fabric port therefore sends its first credit in cycle 16 or later, as
-section 2.3 states.
-
-3.3 Register reset
-------------------
-
-``reg_rst_n`` resets the register domain alone and leaves traffic running. A
-register access in progress is dropped without a late or phantom
-acknowledge, and ``reg_ack`` stays low while the domain is in reset. An access
-raised in the first cycle after the reset ends is performed normally.
-
-4. Clocking
-===========
-
-``core_clk`` enters the block at the southwest corner, from the NIC clock tile.
-The block's insertion delay from its ``core_clk`` pin to its registers is at
-most 600 ps, and its planned figure is 570 ps (an estimate until the clock
-tree is built). The chip's clock tree must balance the link controller's and
-the fabric port's registers at the block's ports with the block's own
-registers. The port budgets count from the mean clock arrival at the port
-registers, so an unbalanced tree takes time from the neighbour's budget or
-from the block's. The measured insertion is recorded in ``runs/`` once the
-clock tree is built.
-
-``reg_clk`` is a 100 MHz clock, asynchronous to ``core_clk``. It has no
-insertion limit, and its port budgets count from its arrival at the register
-port's flops.
-
-In scan shift both clocks run at 100 MHz with ``scan_en`` at 1. ``scan_en``
-must be 0 in functional mode.
-
-5. Register port
-================
+7.5 Register port
+-----------------
 
 The register port is a four-phase handshake on ``reg_clk`` (Denebola-WCB
 Interface Definition, section 2.2). All registers are in the core domain, so
 an access crosses to ``core_clk`` and back, and takes a few ``reg_clk``
-cycles.
-
-An access made while the core domain is in reset is held without
+cycles. An access made while the core domain is in reset is held without
 ``reg_ack`` until the core domain leaves reset, and is then performed. The
 register bus master must therefore wait for ``reg_ack`` for at least the
-length of a core reset plus a few cycles, and must not time out earlier. An
-access acknowledged before a core reset completes with its read data.
-Registers can be read during the directory clear after a reset, when
-``READY`` is still 0.
+length of a core reset plus a few cycles. Registers can be read during the
+directory clear after a reset, when ``READY`` is still 0.
 
-6. Hand-off views
-=================
+A message that breaks the host protocol, such as an ``EVICT`` of a line
+that is not owned, is counted in the slice's ``PROTO_ERRORS`` counter and
+handled as the Denebola-WCB Interface Definition, section 4.2, states.
 
-The views below are delivered for ``wcb_top`` and for ``wcb_slice``, from
-the database before the kit update and from the database after it, together
-with the ECO script. Make builds them from a clean checkout, and none had
-been built when these notes were written. The chip integrates the
-post-update views of ``wcb_top``.
-
-============  ================================================================
-View          Content
-============  ================================================================
-GDS           layout of each level, with the slices merged into the top
-LEF           abstract with pins, blockages and power pins
-Liberty       timing model of each level at SS, TT and FF
-Netlist       gate-level Verilog after routing, with scan stitched
-SPEF          extracted parasitics of each level
-SDC           constraints of each level, by mode (``func`` and ``shift``)
-============  ================================================================
-
-Figures in these views that rest on the SRAMs' typical-only timing model are
-estimates.
-
-7. Assumptions about the neighbours
+8. Assumptions about the neighbours
 ===================================
 
 The block assumes the following of its neighbours.
@@ -223,16 +456,72 @@ NIC clock tile           Delivers ``core_clk`` at 1.0 GHz at the southwest corne
                          with the neighbours' port registers.
 Register bus             Keeps the four-phase handshake on ``reg_clk`` at 100 MHz and waits
                          for ``reg_ack`` through a core reset.
-Reset control            Holds ``core_rst_n`` low for at least three ``core_clk`` edges and
-                         applies it to the link controller and fabric port too.
+Reset control            Holds ``core_rst_n`` low for at least 8 ``core_clk`` edges, raises
+                         it after ``reg_rst_n`` at power-up, and applies it to the link
+                         controller and fabric port too.
 Port drivers and loads   Each input is driven no weaker than ``BUFx4_ASAP7_75t_L``, and
                          each output drives at most 10 fF.
-Power                    The chip's bumps feed the block's M8 and M9 mesh as the top's
-                         IR-drop analysis models them. The block's 3% drop per rail is
-                         counted from the bumps.
+Power                    The chip's bumps feed the block's M9 straps as the bump model of
+                         section 4.2 assumes.
 Test control             Holds ``scan_en`` at 0 in functional mode and shifts at 100 MHz.
 =======================  ====================================================================
 
-A message that breaks the host protocol, such as an ``EVICT`` of a line
-that is not owned, is counted in the slice's ``PROTO_ERRORS`` counter and
-handled as stated in the Denebola-WCB Interface Definition, section 4.2.
+9. Misses and thin margins
+==========================
+
+``wcb_top`` is not signed off. Its whole sign-off of run 12 failed on static
+IR drop and DRC, and the levels after the update have had sign-off timing
+and layout checks only, with no whole sign-off run. The items that
+integration should know are listed below with their figures.
+
+==================================  =============================  ========================  ===========
+Item                                Layout                         Figure                    Limit
+==================================  =============================  ========================  ===========
+``core_clk`` insertion, latest, SS  run 12, sign-off extraction    573.3 ps                  600 ps
+``core_clk`` insertion, latest, SS  ECO trial, router extraction   582.2 ps                  600 ps
+Slice ingress message setup, SS     run 12 slice sign-off          +5.3 ps                   0
+Slice ingress message setup, SS     run 13 slice sign-off          +6.0 ps                   0
+Snoop to host response              run 12 sign-off bench          9 cycles                  9 cycles
+Longest top scan chain              run 12                         10,620 flops, 106.2 us
+Shortest top scan chain             run 12                         64 flops
+Static IR drop, top                 run 12 sign-off                4.10% VDD, 4.29% VSS      2%
+Static IR drop, top                 capped grid, estimate          1.70% VDD, 1.57% VSS      2%
+Static IR drop, slice               run 12 sign-off                0.62%                     1%
+DRC of the top                      run 12 sign-off                344 M6.W.2, 1,825 M7.W.2  none
+Setup and hold, top                 run 12 sign-off                +63.2 ps, +9.8 ps         0
+Setup and hold, top                 ECO trial sign-off timing      +51.3 ps, +7.2 ps         0
+Setup and hold, slice               run 12 sign-off                +4.5 ps, +7.5 ps          0
+Setup and hold, slice               run 13 sign-off timing         +5.0 ps, +6.8 ps          0
+Setup and hold, slice               ECO trial sign-off timing      +5.8 ps, +5.8 ps          0
+SRAM timing views                   every run                      typical only              SS and FF
+==================================  =============================  ========================  ===========
+
+The ``core_clk`` insertion keeps 17.8 ps under its limit after the update,
+in the router's extraction. On run 12 the sign-off extraction read the
+latest register 18.6 ps later than the router's. The same difference added
+to the ECO trial gives 600.8 ps, just over the limit, and the post-update
+insertion has not been measured on the sign-off extraction. One build of
+the top has also moved the insertion by up to 40 ps, so a rebuilt top must
+be measured again before its views are integrated.
+
+The slice's ingress message inputs (``in_hdr``, ``in_data``) keep the
+narrowest setup window of either level, because their hold delay at FF
+costs setup at SS. The window lies inside the block and needs nothing of
+the chip, but a rebuilt top must keep the slice's port budgets
+(Specification, section 3.3) for it to hold.
+
+A ``SNOOP`` that is forwarded to the host, or that finds its line neither
+owned nor in the block, is answered within the Specification's bound of 9
+cycles, with no cycle to spare when it misses its response slot.
+
+The top's IR drop of run 12 failed its 2% share, and the top's DRC failed on
+M6 and M7 pads of the supply via stacks wider than 640 nm. The grid was then
+changed to add M7 and M8 straps over the slices and to cap the via stacks.
+The capped grid's estimate (1.70% and 1.57%, with every cell loaded) comes
+from the router's static analysis and not from sign-off, and the capped grid
+passed DRC (commit e5ac7a9). Neither result is from a whole sign-off run.
+The update changes no supply wire, and its IR drop and DRC were not
+checked.
+
+The SRAMs have typical-only timing models, so every timing figure that passes
+through an SRAM, and the Liberty views that contain them, are estimates.
