@@ -19,9 +19,11 @@ the fabric, and settles races per line.
 The block is built in ASAP7 at 1.0 GHz as a top level that holds eight
 placements of one hardened partition (``wcb_slice``). A slice owns the lines
 whose line-address bits [4:2] equal its index, so the four lines of an aligned
-256-byte block always land in one slice. The line address is 40 bits. About
-225,000 instances and 40 SRAMs are placed in all (estimate, replaced at the
-first synthesis).
+256-byte block always land in one slice. The line address is 40 bits. The
+block holds 40 SRAMs and, as routed in run 12, 488,835 standard cells, or
+500,693 after the kit update in its ECO trial, where about 225,000
+instances were planned. Hold buffers and repeaters make up most of the
+difference (section 11.1).
 
 At 1.0 GHz one 64-byte line per cycle matches the host link's 64 GB/s per
 direction. The block takes one line per cycle from the host link and sends
@@ -49,9 +51,9 @@ and are fixed.
 =====================  ====================  ==============================================
 Item                   Name                  Value
 =====================  ====================  ==============================================
-Top level              ``wcb_top``           about 17,000 own instances (estimate),
-                                             slices ``u_slice0`` to ``u_slice7``
-Partition              ``wcb_slice``         about 26,000 instances (estimate), 5 SRAMs
+Top level              ``wcb_top``           own cells of section 11.1, slices
+                                             ``u_slice0`` to ``u_slice7``
+Partition              ``wcb_slice``         cells of section 11.1, 5 SRAMs
 Core clock             ``core_clk``          1.0 ns, enters at the southwest corner
 Register clock         ``reg_clk``           10 ns, asynchronous to ``core_clk``
 Modes                  ``func``, ``shift``   ``shift`` runs both clocks at 10 ns with
@@ -688,26 +690,84 @@ enable is on ``scan_en``.
 11. Sizes and margins
 =====================
 
-11.1 Cell estimates
--------------------
+11.1 Cell counts
+----------------
 
-The cell counts below are estimates from the unit inventory. The first
-synthesis counts them and replaces them.
+The plan estimated about 26,000 instances for a slice and 17,000 for the
+top's own logic, or about 225,000 for the block with its 40 SRAMs. The
+counts measured at synthesis, after placement, after routing and after the
+kit update are given below. They count standard cells, without SRAMs,
+slices, tap and fill cells. The synthesis count is that of the synthesis
+report less its SRAMs or slices, the placed count is that of the placement
+report after timing repair, and the routed and updated counts are those of
+the flow's final summary, which leaves out the tie cells (2 in the slice and
+40 at the top in run 12).
 
-==================  ==============  ======  ==========  ==================
-Level               Instances       SRAMs   Placements  Ceiling in limits
-==================  ==============  ======  ==========  ==================
-``wcb_slice``       about 26,000    5       8           52,000
-``wcb_top`` alone   about 17,000    0       1           34,000
-Block               about 225,000   40
-==================  ==============  ======  ==========  ==================
+=====================  =========  ========  ========  ============  ======
+Level and run          Synthesis  Placed    Routed    After update  Limits
+=====================  =========  ========  ========  ============  ======
+``wcb_slice``, run 12  35,239     38,025    53,285    54,401        52,000
+``wcb_slice``, run 13  not kept   not kept  44,539    not built     52,000
+``wcb_top``, run 12    26,453     38,074    62,555    65,485        34,000
+Block, run 12          308,365    342,274   488,835   500,693
+=====================  =========  ========  ========  ============  ======
 
-The ceiling is twice each level's estimate. The top's inventory (about 8,300
-flops in section 11.2, four 578-bit merge selects, FIFO selects, counters and
-the register read select) already comes to about 16,750 cells before
-repeaters and hold buffers. It points to about 20,000 instances rather than
-17,000, which ``COMBINE_GROUPS`` cannot offset, and the first synthesis count
-replaces the estimate.
+The block row counts eight slices and the top's own cells. The counts after
+the update are those of the ECO trial on the run-12 layouts (record "Kit
+update by ECO on the run-12 layouts"). Run 13 rebuilt the slice alone, and
+its build folder was not kept, so only its routed count is recorded (record
+of run 13, section 6). The limits files hold 52,000 and 34,000 cells, twice
+the first estimates, and sign-off judges the synthesized netlist against
+them.
+
+The cells of each netlist are sorted by origin below with
+``scripts/cell_classes.py``, on the run-12 netlists and those of the ECO
+trial. Registers include the clock gates. Repeaters are the buffers that the
+router's repair puts on long or heavily loaded nets. These totals include
+the tie cells.
+
+===========================  =========  ======  ======  =========  ======  ======
+Class                        Slice,     Slice,  Slice,  Top,       Top,    Top,
+                             synthesis  routed  update  synthesis  routed  update
+===========================  =========  ======  ======  =========  ======  ======
+Registers                    14,384     14,384  14,384  8,768      8,768   8,768
+Inverters after registers    3,918      3,814   3,808   5,864      3,265   3,222
+Other logic                  16,936     16,964  16,970  11,819     14,427  14,470
+Tie cells                    1          2       8       2          40      40
+Repeaters                    0          2,734   2,734   0          19,243  19,244
+Port buffers                 0          14      14      0          582     582
+Clock tree buffers           0          705     705     0          548     548
+Hold buffers                 0          14,670  15,786  0          15,722  18,651
+Total                        35,239     53,287  54,409  26,453     62,595  65,525
+===========================  =========  ======  ======  =========  ======  ======
+
+The synthesized netlists exceed the estimates for three reasons. The slice
+holds 14,159 flops and 225 clock gates, where the inventory of section 11.2
+counted about 11,200 flops, and the top holds 8,703 flops and 65 gates
+against about 8,300. The kit's flip-flops have only an inverted output, and
+3,918 inverters in the slice and 5,864 at the top take a flop's output
+directly. At the top, the 48 event counters of ``wcb_regs`` with their
+incrementers come to about 11,400 cells (record of run 1, section 3).
+
+The layout flow then adds 18,048 cells to the slice and 36,142 to the top,
+and hold buffers are the largest share at both levels. In the slice of run 12 they served scan shift
+hops between clock leaves (8,548), the SRAM inputs (3,430) and the port
+inputs (2,638). Run 13 orders each scan chain by clock leaf and takes the
+port budgets of section 3.3, which leaves 5,856 hold buffers and 44,539
+cells (record of run 13, sections 2 and 6). The top's hold buffers have not
+been sorted by cause. The top's repeaters drive the spine's long buses, and
+18,904 of its 19,243 stand in the spine.
+
+The update swaps cells one for one, so it adds only what its repair needs.
+That is 1,116 hold buffers and 6 tie cells in the slice, and 2,929 hold
+buffers and one repeater at the top.
+
+Some of these cells were added against timing views that are not
+signed-off models, so their counts are estimates. The slice's hold buffers
+at the SRAM inputs answer the 50 ps of hold that the SRAMs' typical-only
+views ask at every corner. The top's repair timed each slice through the
+slice's Liberty views, so the top's hold buffers and repeaters follow those
+views.
 
 11.2 Flop counts
 ----------------
