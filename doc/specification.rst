@@ -629,7 +629,9 @@ synchronizers. In ``shift`` mode both trees run at 10 ns.
 The partition grid uses M1 and M2 rails and M5 and M6 straps, and its M6
 straps are the block power pins. The top grid is an M8 and M9 mesh with via
 stacks down to the spine's rows; over each slice it adds M7 and dense M8
-straps, which join the slices' M6 straps at every crossing. The SRAMs'
+straps, which join the slices' M6 straps at every crossing. The spine's
+stacks from M5 to M8 are capped at five rows of cuts, which keeps their M6
+and M7 pads under the 0.64 um width rule. The SRAMs'
 supply rails on M4 are reached from the M5 straps above them.
 
 The static IR-drop limit of 3% per rail is split between the levels, because
