@@ -3,32 +3,32 @@ wcb_slice,bench_cycles,14175
 wcb_slice,bench_ingress_permille,1000
 wcb_slice,bench_put_beats_permille,1000
 wcb_slice,bench_snoop_latency_cycles,9
-wcb_slice,cell_area_um2,9123.74
+wcb_slice,cell_area_um2,8470.57
 wcb_slice,core_area_um2,26455.8
 wcb_slice,die_area_um2,27172.5
 wcb_slice,excepted_endpoints,0
 wcb_slice,exceptions,2
-wcb_slice,hold_slack_ns,0.007522
+wcb_slice,hold_slack_ns,0.006825
 wcb_slice,period_ns,1
-wcb_slice,power_mw,47.0007
-wcb_slice,setup_slack_ns,0.004528
-wcb_slice,synth_cells,35239
+wcb_slice,power_mw,46.8986
+wcb_slice,setup_slack_ns,0.004994
+wcb_slice,synth_cells,35233
 wcb_slice,timed_endpoints,60752
-wcb_slice,wire_length_um,531056
+wcb_slice,wire_length_um,534917
 wcb_top,bench_cycles,14175
 wcb_top,bench_ingress_permille,1000
 wcb_top,bench_put_beats_permille,1000
 wcb_top,bench_snoop_latency_cycles,9
-wcb_top,cell_area_um2,8235.6
+wcb_top,cell_area_um2,8407.62
 wcb_top,core_area_um2,313508
 wcb_top,die_area_um2,316123
 wcb_top,excepted_endpoints,312
 wcb_top,exceptions,14
-wcb_top,hold_slack_ns,0.009819
+wcb_top,hold_slack_ns,0.008444
 wcb_top,max_delays_ns,1
 wcb_top,period_ns,1
-wcb_top,power_mw,397.485
-wcb_top,setup_slack_ns,0.063172
-wcb_top,synth_cells,26453
+wcb_top,power_mw,396.826
+wcb_top,setup_slack_ns,0.04748
+wcb_top,synth_cells,26245
 wcb_top,timed_endpoints,45880
-wcb_top,wire_length_um,1.64612e+06
+wcb_top,wire_length_um,1.63659e+06
