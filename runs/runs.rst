@@ -29,4 +29,6 @@ Run  Level       Stage reached    WNS     TNS    Hold    Overflow  DRC    Area  
 12   wcb_slice   sign-off         +4.5    0      +7.5    5         0      9,124   2d30061
 12   wcb_top     sign-off         +63.2   0      +9.8    491       2,169  8,236   2d30061
 13   wcb_slice   timing sign-off  +5.0    0      +6.8    0         0      8,471   2944fdb
+14   wcb_slice   sign-off         +5.0    0      +6.8    0         0      8,471   2b7b6b7
+14   wcb_top     sign-off         +47.5   0      +8.4    717       0      8,408   2b7b6b7
 ===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======
