@@ -469,38 +469,38 @@ Test control             Holds ``scan_en`` at 0 in functional mode and shifts at
 9. Misses and thin margins
 ==========================
 
-``wcb_top`` is not signed off. Its whole sign-off of run 12 failed on static
-IR drop and DRC, and the levels after the update have had sign-off timing
-and layout checks only, with no whole sign-off run. The items that
-integration should know are listed below with their figures.
+Both levels are signed off before the update (run 14, ``runs/closure.rst``).
+The levels after the update have had sign-off timing and layout checks only,
+on run 12's layouts, with no whole sign-off run. The items that integration
+should know are listed below with their figures.
 
 ==================================  =============================  ========================  ===========
 Item                                Layout                         Figure                    Limit
 ==================================  =============================  ========================  ===========
+``core_clk`` insertion, latest, SS  run 14, sign-off extraction    580.5 ps                  600 ps
 ``core_clk`` insertion, latest, SS  run 12, sign-off extraction    573.3 ps                  600 ps
 ``core_clk`` insertion, latest, SS  ECO trial, router extraction   582.2 ps                  600 ps
-Slice ingress message setup, SS     run 12 slice sign-off          +5.3 ps                   0
-Slice ingress message setup, SS     run 13 slice sign-off          +6.0 ps                   0
-Snoop to host response              run 12 sign-off bench          9 cycles                  9 cycles
-Longest top scan chain              run 12                         10,620 flops, 106.2 us
-Shortest top scan chain             run 12                         64 flops
-Static IR drop, top                 run 12 sign-off                4.10% VDD, 4.29% VSS      2%
-Static IR drop, top                 capped grid, estimate          1.70% VDD, 1.57% VSS      2%
-Static IR drop, slice               run 12 sign-off                0.62%                     1%
-DRC of the top                      run 12 sign-off                344 M6.W.2, 1,825 M7.W.2  none
-Setup and hold, top                 run 12 sign-off                +63.2 ps, +9.8 ps         0
+``core_clk`` skew, SS               run 14, sign-off extraction    49.8 ps                   100 ps
+Slice worst setup, SS (scan_in)     run 14 slice sign-off          +5.0 ps                   0
+Snoop to host response              run 14 sign-off bench          9 cycles                  9 cycles
+Longest top scan chain              run 14                         10,620 flops, 106.2 us
+Shortest top scan chain             run 14                         64 flops
+Static IR drop, top                 run 14 sign-off                1.71% VDD, 1.63% VSS      2%
+Static IR drop, slice               run 14 sign-off                0.35%                     1%
+Setup and hold, top                 run 14 sign-off                +47.5 ps, +8.4 ps         0
 Setup and hold, top                 ECO trial sign-off timing      +51.3 ps, +7.2 ps         0
-Setup and hold, slice               run 12 sign-off                +4.5 ps, +7.5 ps          0
-Setup and hold, slice               run 13 sign-off timing         +5.0 ps, +6.8 ps          0
+Setup and hold, slice               run 14 sign-off                +5.0 ps, +6.8 ps          0
 Setup and hold, slice               ECO trial sign-off timing      +5.8 ps, +5.8 ps          0
+Flat setup and hold, both levels    run 14, sign-off extraction    +39.1 ps, +6.8 ps         0
 SRAM timing views                   every run                      typical only              SS and FF
 ==================================  =============================  ========================  ===========
 
-The ``core_clk`` insertion keeps 17.8 ps under its limit after the update,
-in the router's extraction. On run 12 the sign-off extraction read the
-latest register 18.6 ps later than the router's. The same difference added
-to the ECO trial gives 600.8 ps, just over the limit, and the post-update
-insertion has not been measured on the sign-off extraction. One build of
+The ``core_clk`` insertion keeps 19.5 ps under its limit before the update.
+The ECO trial on run 12's layouts read 582.2 ps in the router's extraction,
+27.5 ps over the same build before the update; on run 12 the sign-off
+extraction read the latest register 18.6 ps later than the router's. Added
+to run 14, these figures point to an insertion at or just over 600 ps after
+the update, which has not been measured on run 14's layouts. One build of
 the top has also moved the insertion by up to 40 ps, so a rebuilt top must
 be measured again before its views are integrated.
 
@@ -514,14 +514,10 @@ A ``SNOOP`` that is forwarded to the host, or that finds its line neither
 owned nor in the block, is answered within the Specification's bound of 9
 cycles, with no cycle to spare when it misses its response slot.
 
-The top's IR drop of run 12 failed its 2% share, and the top's DRC failed on
-M6 and M7 pads of the supply via stacks wider than 640 nm. The grid was then
-changed to add M7 and M8 straps over the slices and to cap the via stacks.
-The capped grid's estimate (1.70% and 1.57%, with every cell loaded) comes
-from the router's static analysis and not from sign-off, and the capped grid
-passed DRC (commit e5ac7a9). Neither result is from a whole sign-off run.
-The update changes no supply wire, and its IR drop and DRC were not
-checked.
+The top's static IR drop and DRC, which failed in run 12, pass in run 14 on
+the grid that adds M7 and M8 straps over the slices and caps the spine's
+supply stacks (``runs/top_ir.rst``). The update changes no supply wire, and
+its IR drop and DRC were not checked.
 
 The SRAMs have typical-only timing models, so every timing figure that passes
 through an SRAM, and the Liberty views that contain them, are estimates.

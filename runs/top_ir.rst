@@ -274,6 +274,8 @@ the same, top cells alone (sign-off ir)   top     1.93%             1.83%
 and spine stacks capped at 5 rows         all     1.70%             1.57%
 the same, routed (sign-off ir check,      all     1.78%             1.70%
 whole run on commit 6cdfeeb)
+run 14, the slice of run 13 (sign-off ir  all     1.71%             1.63%
+check, whole run, ``runs/closure.rst``)
 ========================================  ======  ================  ================
 
 2.3 What the rows show
