@@ -710,15 +710,19 @@ Level and run          Synthesis  Placed    Routed    After update  Limits
 =====================  =========  ========  ========  ============  ======
 ``wcb_slice``, run 12  35,239     38,025    53,285    54,401        52,000
 ``wcb_slice``, run 13  not kept   not kept  44,539    not built     52,000
+``wcb_slice``, run 14  35,233     37,920    44,539    not built     52,000
 ``wcb_top``, run 12    26,453     38,074    62,555    65,485        34,000
+``wcb_top``, run 14    26,245     38,065    64,361    not built     34,000
 Block, run 12          308,365    342,274   488,835   500,693
+Block, run 14          308,109    341,425   420,673   not built
 =====================  =========  ========  ========  ============  ======
 
 The block row counts eight slices and the top's own cells. The counts after
 the update are those of the ECO trial on the run-12 layouts (record "Kit
 update by ECO on the run-12 layouts"). Run 13 rebuilt the slice alone, and
 its build folder was not kept, so only its routed count is recorded (record
-of run 13, section 6). The limits files hold 52,000 and 34,000 cells, twice
+of run 13, section 6); run 14 built the same slice again from a clean
+checkout, with the same layout, and the top on it (record of run 14). The limits files hold 52,000 and 34,000 cells, twice
 the first estimates, and sign-off judges the synthesized netlist against
 them.
 
