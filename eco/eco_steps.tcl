@@ -32,14 +32,23 @@ proc count_banned {replacements} {
 }
 
 # Every banned instance takes its replacement on its own place and wires.
+# The flow marks its port buffers dont_touch, which also refuses a new
+# master, so the mark is lifted for the swap alone and set again.
 proc swap_banned {replacements} {
     set swapped [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {![dict exists $replacements $master]} continue
         set target [dict get $replacements $master]
+        set kept [$inst isDoNotTouch]
+        if {$kept} {
+            $inst setDoNotTouch 0
+        }
         if {![replace_cell [$inst getName] $target]} {
             error "[$inst getName] could not take $target"
+        }
+        if {$kept} {
+            $inst setDoNotTouch 1
         }
         dict set swapped [$inst getName] "$master $target"
     }
