@@ -99,13 +99,85 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# Every slice port is registered next to its pin, so the top keeps 800 ps of
-# each boundary hop for the spine wire and the slice 170 ps after uncertainty.
+# Every slice port is registered next to its pin. The budgets are the top's
+# side of each hop, derived in the specification, section 3.3.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [0.020, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["in_hdr*", "in_data*"]
+input_ns  = [0.025, 0.8]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_in*"]
+input_ns  = [0.020, 0.8]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["in_valid"]
+input_ns  = [0.085, 0.7]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["put_grant"]
+input_ns  = [0.040, 0.7]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["cmp_valid", "cmp_data*"]
+input_ns  = [0.035, 0.7]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["rsp_credit"]
+input_ns  = [0.070, 0.7]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["rst_n", "slice_id*", "cfg_*"]
+input_ns  = [0.065, 0.7]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["put_req", "put_len*", "put_valid"]
+output_ns = [-0.005, 0.8]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["put_last", "put_hdr*", "put_data*"]
+output_ns = [-0.025, 0.3]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["rsp_valid"]
+output_ns = [-0.025, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["rsp_data*"]
+output_ns = [-0.030, 0.3]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["evt_*"]
+output_ns = [-0.025, 0.7]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
