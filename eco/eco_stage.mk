@@ -107,10 +107,16 @@ check-eco: check-banned check-kept-slice check-kept-top
 
 # The project's flat timing, clock arrival and scan shift checks run on the
 # levels after the update, with the updated kit. The ECO keeps every scan
-# connection, so the chain listings are those of the pre-update levels.
+# connection, so the chain listings are those of the pre-update levels. The
+# flat sessions read the extraction of the update's own sign-off runs, since
+# that of the pre-update runs has other nets.
+ECO_SIGNOFF_SLICE ?= build/signoff/wcb_slice_eco
+ECO_SIGNOFF_TOP   ?= build/signoff/wcb_top_eco
+
 ECO_CHECK = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_SLICE=$(SLICE_ECO) \
             CHECK_TOP=$(TOP_ECO) PLATFORM_DIR=$(ECO_PLATFORM) CHECKS_DIR=$(CHECKS_DIR)/eco \
-            SCAN_CHAINS=$(SLICE)/reports/scan_chains.txt SCAN_TOP_CHAINS=$(TOP)/reports/scan_chains.txt
+            SCAN_CHAINS=$(SLICE)/reports/scan_chains.txt SCAN_TOP_CHAINS=$(TOP)/reports/scan_chains.txt \
+            FLAT_BLOCK_PARASITICS=$(ECO_SIGNOFF_SLICE)/parasitics FLAT_TOP_PARASITICS=$(ECO_SIGNOFF_TOP)/parasitics
 
 check-flat-timing-eco:
 	@$(ECO_CHECK) check-flat-timing
