@@ -35,6 +35,42 @@ global_route -start_incremental
 set swapped [swap_banned $replacements]
 puts "Swapped [dict size $swapped] banned instances"
 
+# ------------------------------------------------------------------------------
+# Clock root chain
+# ------------------------------------------------------------------------------
+
+# The buffers from the core_clk port to the trunk's first branch take
+# BUFx12f. The updated capacitance took the latest flat arrival past the
+# 600 ps cap at SS, and of the buffer sizes tried on these stages BUFx12f
+# gave the earliest arrival. The stages are common to every sink of both
+# levels, so the skew stays as it was.
+set root_master BUFx12f_ASAP7_75t_SL
+set root_chain {}
+set net [[[ord::get_db_block] findBTerm core_clk] getNet]
+while 1 {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    if {[llength $sinks] != 1 || ![string match BUF* [[[lindex $sinks 0] getMaster] getName]]} break
+    set buffer [lindex $sinks 0]
+    lappend root_chain $buffer
+    set net [[$buffer findITerm Y] getNet]
+}
+if {[llength $root_chain] == 0} {
+    error "no buffer follows the core_clk port"
+}
+foreach buffer $root_chain {
+    set master [[$buffer getMaster] getName]
+    if {$master eq $root_master} continue
+    if {![replace_cell [$buffer getName] $root_master]} {
+        error "[$buffer getName] could not take $root_master"
+    }
+    puts "Clock root [$buffer getName]: $master to $root_master"
+}
+
 # Slices and pins are fixed, and every unchanged cell is locked until the
 # repair is done.
 set locked [lock_unchanged $start_cells]
