@@ -2,9 +2,9 @@
 .. kit_eco.rst  Kit update by ECO on the routed slice and top
 .. ============================================================================
 
-============================================
-Kit update by ECO on the run-12 layouts
-============================================
+=========================================================
+Kit update by ECO on the run-12 and run-14 layouts
+=========================================================
 
 1. Run
 ======
@@ -169,3 +169,249 @@ either level. ``lock`` had nothing to compare in the work tree.
   was needed, and ``eco/`` holds no patch.
 * The ECO was run on the run-12 databases only, not on databases rebuilt at
   this commit.
+
+7. ECO on run 14
+================
+
+7.1 Run
+-------
+
+Run 14 is the clean-checkout ``make signoff`` of commit 2b7b6b7, whose
+slice is the one rebuilt on the derived port budgets (Run 13: slice boundary
+budgets and hold buffers) and whose top has the grid of the record "Static
+IR drop of the top by layer and by region". Its two final build folders
+(``wcb_slice`` and ``wcb_top``, with ``final.odb``, ``final.def`` and
+``handoff``) were copied into this work tree's build folder, ``make kit``
+built the updated kit (69 s), and ``make eco-slice eco-top`` ran with
+``-o`` on both levels' ``final.hash`` and ``final.done``, so that no
+pre-update stage was rebuilt. Every router session ran on 4 threads.
+
+The slice ECO first stopped at its first swap. Run 14 marks the slice's port
+buffers dont_touch after the tree, so that the repairs keep them, and a
+dont_touch instance refuses a new master (``port_buffer3860``, a
+``BUFx2``). The swap now lifts the mark for that instance, swaps it and sets
+the mark again, so the port buffers stay kept through the ECO's own repair
+(commit 5269037).
+
+The slice configuration of the update still held the former port budgets
+(minimum 0 ps, maximum 800 ps), which the run-13 slice misses by design
+(Run 13, section 7). It now has the budgets of ``signoff/wcb_slice.toml``
+(commit f79e9bf). The update's flat checks read the extraction under
+``build/signoff/<level>``, which after an ECO is that of the pre-update
+layouts. They now read ``ECO_SIGNOFF_SLICE`` and ``ECO_SIGNOFF_TOP``, which
+were set to the ``--only`` runs below (commit 83c9266).
+
+The first top ECO then missed the ``core_clk`` insertion cap, and the top
+ECO was run a second time with its clock root chain resized (section 7.4).
+The figures of the top below are those of the second run unless marked.
+
+7.2 Swaps, moves and routes
+---------------------------
+
+The figures come from ``reports/eco_figures.txt`` of each ECO folder. No
+unchanged cell moved at either level.
+
+=============================  ==========  ==========
+Figure                         wcb_slice   wcb_top
+=============================  ==========  ==========
+Banned instances before        28,053      39,516
+Swapped                        28,053      39,516
+Cells resized besides swaps    0           5
+Cells added (repair)           23          1,304
+Cells removed                  0           0
+Cells moved                    13,761      15,451
+Nets rerouted                  39,584      57,796
+Banned instances after         0           0
+Router violations              0           0
+Antenna violations             0           0
+ECO stage run time             54 s        117 s
+Final stage, GDS, views        71 s        146 s
+=============================  ==========  ==========
+
+The slice swapped 13,805 ``SDFHx1``, 3,345 ``BUFx2``, 3,339 ``AO32x1``,
+2,556 ``OA332x1``, 1,117 ``AO221x1``, 750 ``OA331x1`` and 62 ``ICGx1``,
+with the rest spread over 27 other masters. The top swapped 22,160
+``BUFx2``, 7,930 ``SDFHx1``, 2,752 ``AO32x1``, 1,749 ``AO221x1`` and 559
+``BUFx4f``. The run-13 slice holds 8,814 fewer hold buffers than run 12,
+and had 8,509 fewer banned cells. The first top ECO had the same
+swaps and added 1,282 cells, moved 15,439 and rerouted 57,882 nets. The
+sign-off command's own counts agree on the cells (slice ``cells_moved``
+13,761, ``cells_added`` 23; top 15,451 and 1,304, ``cells_removed`` 0 at
+both), and count 40,170 and 60,212 nets rerouted.
+
+7.3 Timing
+----------
+
+The table gives the worst setup slack at SS and hold slack at FF in ps, over
+both modes. Router figures come from its own extraction (``final``,
+``eco_before`` and ``eco_route`` summaries), sign-off figures from the
+``--only`` runs of section 7.5 and, before the update, from the sign-off
+run of run 14 itself.
+
+==============================  ==============  ==============
+Layout                          wcb_slice       wcb_top
+==============================  ==============  ==============
+Run 14, router                  +5.4 / +8.0     +47.6 / +9.1
+Run 14, sign-off                +5.0 / +6.8     +47.5 / +8.4
+Start on updated kit, router    -0.5 / +7.5     +15.9 / +9.2
+New route before repair         +2.0 / +2.2     -88.9 / +10.1
+After ECO, router               +4.1 / +8.2     +39.2 / +10.1
+After ECO, sign-off             +7.2 / +7.5     +29.0 / +10.0
+First top ECO, sign-off                         +34.1 / +8.8
+==============================  ==============  ==============
+
+The updated kit alone left the slice 0.5 ps short of setup at SS, and the
+new route left the top 88.9 ps short (1,720 ps of total negative slack) on
+the register-bank counters. The repair on extracted wires won both back.
+It resized 403 cells for setup in the top, and added 1,304 hold buffers
+there and 23 in the slice.
+
+7.4 Clock arrival of the top
+----------------------------
+
+The first top ECO failed ``make check-insertion-eco``:
+
+.. code-block:: text
+
+   Corner  Latest ps  Limit  Earliest ps  Spread ps  Limit  Verdict
+   SS          605.8    600        548.0       57.8    100     FAIL
+   FF          437.4    600        394.1       43.3    100     PASS
+   INSERTION FAIL: func_SS: latest arrival 605.8 ps over 600 ps at u_slice7/u_rsp.rsp_valid_q$_DFF_P_/CLK
+
+The same check was run on the layouts before and after the ECO, with the
+sign-off extraction and with the router's. The results are given below.
+Each session read the updated kit's Liberty except the two on run 14.
+
+========================================  ==========  ===========  ===========  ===========
+Layout and extraction                     Latest SS   Earliest SS  Spread SS    Latest FF
+========================================  ==========  ===========  ===========  ===========
+Run 14, kit's rules, router               568.6       515.8        52.8         405.5
+Run 14, kit's rules, sign-off             580.5       530.7        49.8         419.5
+Start, updated rules, router              590.8       536.6        54.2         422.3
+First ECO, router                         590.9       532.5        58.4         421.6
+First ECO, sign-off                       605.8       548.0        57.8         437.4
+Root chain resized, router                579.8       521.6        58.2         410.4
+Root chain resized, sign-off              594.6       539.5        55.1         427.5
+========================================  ==========  ===========  ===========  ===========
+
+On the router's extraction the updated rules alone added 22.2 ps to the
+latest arrival and the ECO 0.1 ps, so the miss comes from the kit update on
+a top that had 19.5 ps left at run 14. The sign-off extraction prices the
+trunk higher than the router's (by 12 ps at run 14 and 15 ps after the
+ECO). Traced to ``u_slice7/u_rsp.rsp_valid_q``, the top's part of the path
+grew from 329.3 to 347.8 ps and the slice's from 211.5 to 217.9 ps. Six of
+the nine top trunk nets on that path gained 14% to 19% of capacitance,
+against 12% for the rules alone.
+
+The ECO now resizes the buffers from the ``core_clk`` port to the trunk's
+first branch, which it finds by tracing from the port. These are
+``clkbuf_0_core_clk`` (``BUFx24``) and ``clkbuf_1_0_0`` to
+``clkbuf_4_0_0_core_clk`` (``BUFx16f``). A flat session on the first ECO's
+sign-off extraction tried seven buffer sizes on each of the five stages.
+``BUFx12f`` was the fastest at every stage, and ``BUFx24`` on all four
+``BUFx16f`` stages was 18.4 ps slower. With all five as ``BUFx12f`` the
+latest arrival came to 593.5 ps in that session, and 594.6 ps on the
+rerouted layout. These stages are common to every sink of both levels, so
+the spread is not changed by them. The five buffers kept their places.
+
+7.5 Sign-off groups
+-------------------
+
+Each level ran ``signoff run signoff/wcb_<level>_eco.toml --only
+lock,design,frozen,placement,macros,routing,timing,goals -j 4``, the slice
+into ``build/so_eco14_slice`` and the top into ``build/so_eco14_top`` (first
+ECO) and ``build/so_eco14b_top`` (root chain resized). The slice ended:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 399 s
+           note: placement: frozen.except allows 13761 changes
+   PASS  slack        36 of 36 items passed, 457 s
+   PASS  routing      6 of 6 items passed, 471 s
+   PASS  sdc          20 of 20 items passed, 1220 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PARTIAL wcb_slice_eco (not signed off): 14 passed; not applicable: lock; not run: ...
+
+The top's second run ended as below. Its first run gave the same verdicts,
+with 15,439 excepted cells and +34.1 / +8.8 ps.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 589 s
+           note: placement: frozen.except allows 15451 changes
+   PASS  slack        36 of 36 items passed, 492 s
+   PASS  clocks       16 of 16 items passed, 1133 s
+   PASS  sdc          21 of 21 items passed, 1135 s
+   PASS  routing      6 of 6 items passed, 1493 s
+   ERROR goals        7 of 10 items passed, 0 s
+   figures: ... setup_slack_ns=0.029029 hold_slack_ns=0.009982 timed_endpoints=45880 ...
+   SIGNOFF FAIL wcb_top_eco (not signed off): 13 passed; failed: goals; not applicable: lock; not run: ...
+
+Every group passed at both levels except the top's ``goals``. There the
+three bench goals of the locked limits (``bench_ingress_permille``,
+``bench_put_beats_permille`` and ``bench_snoop_latency_cycles``) found no
+figure, because the bench was not run. The seven goals that the run could
+measure passed at both levels: the die, no cell removed, the core area
+(26,456 and 313,508 um2) and the SRAM or slice area (7,628.9 and 217,380
+um2).
+
+``--only power,ir`` on the top, into ``build/so_eco14_top_ir`` on the first
+ECO and ``build/so_eco14b_top_ir`` on the second, ran neither analysis.
+The first run ended as below, and the second alike after 296 s.
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 348 s
+           error run: macro.report: there is no file build/signoff/wcb_slice_eco/report.json
+   ERROR ir           0 of 1 items passed, 348 s
+           error run: macro.report: there is no file build/signoff/wcb_slice_eco/report.json
+
+The top's configuration names the report of the slice's whole update run,
+which has not been made, so neither check loaded anything.
+
+7.6 Checks of the project
+-------------------------
+
+The update's own checks pass on both levels (``make check-eco``): no banned
+cell in 44,569 and 65,713 instances, and the outline, the five SRAMs and
+eight slices, all 1,322 and 1,410 pins and the slice's abstract unchanged
+against run 14. ``make check-eco-cases`` failed each of them on its bad
+input, as it should.
+
+``make check-flat-timing-eco`` linked both post-update netlists and read
+the sign-off extraction of ``build/so_eco14_slice`` and
+``build/so_eco14b_top`` with the updated Liberty. The results are given
+below in ps.
+
+======  ======  =======  ======  ======================================
+Mode    Corner  Setup    Hold    First top ECO
+======  ======  =======  ======  ======================================
+func    SS      +35.1    +25.7   +35.7 / +25.7
+func    FF      +215.7   +7.5    +214.0 / +7.5
+shift   SS      +187.4   +25.7   +181.4 / +25.7
+shift   FF      +494.3   +7.5    +482.8 / +7.5
+======  ======  =======  ======  ======================================
+
+``make check-insertion-eco`` on the same extraction passed at 594.6 ps
+latest and 55.1 ps spread at SS, and 427.5 ps and 42.1 ps at FF (section
+7.4). ``make check-scan-eco`` shifted a pattern through the four slice
+chains of the post-update slice database and the 16 chains of the
+post-update top netlist, each after exactly its length. The slice's chain
+listing of run 14, written at stitching, still gives each chain's length,
+first and last flop after the reordering by clock leaf.
+
+7.7 Not run or open
+-------------------
+
+* No whole sign-off run was made on either update configuration, so bench,
+  coverage, mutants, gate simulation, equivalence, structure, crossings,
+  grid, power, IR drop, DRC and LVS are unchecked after the update on run
+  14. Power and IR drop of the top cannot run until the slice's whole
+  update run has written its report.
+* The insertion margin after the ECO is 5.4 ps at SS. It rests on the five
+  resized root buffers, and it depends on the sign-off extraction of the
+  rerouted trunk, which differed by 15 ps from the router's.
+* The top's setup slack at sign-off fell from +34.1 to +29.0 ps with the
+  resized root chain, which the router had read as +42.1 and +39.2 ps.
+* ``runs/signoff.csv`` and the run table have no rows for the update
+  configurations yet.
