@@ -480,6 +480,7 @@ Item                                Layout                         Figure       
 ``core_clk`` insertion, latest, SS  run 14, sign-off extraction    580.5 ps                  600 ps
 ``core_clk`` insertion, latest, SS  run 12, sign-off extraction    573.3 ps                  600 ps
 ``core_clk`` insertion, latest, SS  ECO trial, router extraction   582.2 ps                  600 ps
+``core_clk`` insertion, latest, SS  ECO on run 14, sign-off ext.   594.6 ps                  600 ps
 ``core_clk`` skew, SS               run 14, sign-off extraction    49.8 ps                   100 ps
 Slice worst setup, SS (scan_in)     run 14 slice sign-off          +5.0 ps                   0
 Snoop to host response              run 14 sign-off bench          9 cycles                  9 cycles
@@ -496,13 +497,11 @@ SRAM timing views                   every run                      typical only 
 ==================================  =============================  ========================  ===========
 
 The ``core_clk`` insertion keeps 19.5 ps under its limit before the update.
-The ECO trial on run 12's layouts read 582.2 ps in the router's extraction,
-27.5 ps over the same build before the update; on run 12 the sign-off
-extraction read the latest register 18.6 ps later than the router's. Added
-to run 14, these figures point to an insertion at or just over 600 ps after
-the update, which has not been measured on run 14's layouts. One build of
-the top has also moved the insertion by up to 40 ps, so a rebuilt top must
-be measured again before its views are integrated.
+After the update the ECO on run 14's layouts read 605.8 ps on the sign-off
+extraction, and 594.6 ps once it also resized the five buffers of the clock
+root chain, 5.4 ps under the limit (record of the kit ECO, section 7). One
+build of the top has also moved the insertion by up to 40 ps, so a rebuilt
+top must be measured again before its views are integrated.
 
 The slice's ingress message inputs (``in_hdr``, ``in_data``) keep the
 narrowest setup window of either level, because their hold delay at FF
