@@ -16,9 +16,9 @@ to GDS and hand-off views, then the top on them), ran the whole sign-off of
 the slice and then of the top, and then the project's own checks of both
 levels. ``--record`` wrote each run's figures to ``runs/signoff.csv`` of the
 clone, which was then copied into the repository, so the ``record`` check
-of this run compared nothing. The clone had no ``../shared/lock``, so
-``lock`` had nothing to compare there; it passes in the repository's own
-runs and in CI.
+of this run compared nothing. The clone stood outside the project's
+workspace, with no lock folder beside it, so ``lock`` had nothing to compare
+there; it passed in the repository's own sign-off runs of the same day.
 
 The run closed the items of the closure work on run 12:
 
