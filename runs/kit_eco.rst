@@ -415,3 +415,24 @@ first and last flop after the reordering by clock leaf.
   resized root chain, which the router had read as +42.1 and +39.2 ps.
 * ``runs/signoff.csv`` and the run table have no rows for the update
   configurations yet.
+
+8. Whole sign-off of the updated slice
+======================================
+
+``signoff run signoff/wcb_slice_eco.toml -j 8 --record`` ran from the
+repository on the slice ECO of section 7 (the build folder of that section),
+after the sign-off of run 14. It ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +7.2 ps at SS and hold +7.5 ps at FF on the updated
+Liberty and extraction rules, 47.2 mW at TT, static IR drop 0.37% against 1%,
+8,945.2 um2 of cells, 44,564 cells placed, 29 of 30 and 18 of 20 mutants
+caught, 98.8% of lines and 98.7% of branches covered. ``frozen`` passed
+against run 14's slice, with only the cells that the ECO swapped or added
+excepted. ``--record`` wrote these figures to ``runs/signoff.csv``, so
+``record`` compared nothing in this run. The updated top has had no whole
+run: its ``levels`` and ``power`` checks need this slice run, which now
+exists, and it was not started in this session.

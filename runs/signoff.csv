@@ -15,6 +15,22 @@ wcb_slice,setup_slack_ns,0.004994
 wcb_slice,synth_cells,35233
 wcb_slice,timed_endpoints,60752
 wcb_slice,wire_length_um,534917
+wcb_slice_eco,bench_cycles,14175
+wcb_slice_eco,bench_ingress_permille,1000
+wcb_slice_eco,bench_put_beats_permille,1000
+wcb_slice_eco,bench_snoop_latency_cycles,9
+wcb_slice_eco,cell_area_um2,8945.17
+wcb_slice_eco,core_area_um2,26455.8
+wcb_slice_eco,die_area_um2,27172.5
+wcb_slice_eco,excepted_endpoints,0
+wcb_slice_eco,exceptions,2
+wcb_slice_eco,hold_slack_ns,0.00753
+wcb_slice_eco,period_ns,1
+wcb_slice_eco,power_mw,47.1758
+wcb_slice_eco,setup_slack_ns,0.007248
+wcb_slice_eco,synth_cells,35233
+wcb_slice_eco,timed_endpoints,60752
+wcb_slice_eco,wire_length_um,546287
 wcb_top,bench_cycles,14175
 wcb_top,bench_ingress_permille,1000
 wcb_top,bench_put_beats_permille,1000
