@@ -419,7 +419,7 @@ first and last flop after the reordering by clock leaf.
 8. Whole sign-off of the updated slice
 ======================================
 
-``signoff run signoff/wcb_slice_eco.toml -j 8 --record`` ran from the
+``signoff run signoff/wcb_slice_eco.toml -j 8 --record`` (run 15) ran from the
 repository on the slice ECO of section 7 (the build folder of that section),
 after the sign-off of run 14. It ended:
 
