@@ -189,18 +189,24 @@ check-cases: check-eco-cases
 # slice's verdict.
 signoff-slice_eco: $(SLICE_ECO)/gds.done
 	@mkdir -p build/signoff
-	signoff run signoff/wcb_slice_eco.toml -j $(SIGNOFF_JOBS) > build/signoff/wcb_slice_eco.log 2>&1; \
+	signoff run signoff/wcb_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/wcb_slice_eco.log 2>&1; \
 	    status=$$?; tail -3 build/signoff/wcb_slice_eco.log; exit $$status
 
 signoff-top_eco: $(TOP_ECO)/gds.done $(SLICE_ECO)/handoff.done
 	@mkdir -p build/signoff
-	signoff run signoff/wcb_top_eco.toml -j $(SIGNOFF_JOBS) > build/signoff/wcb_top_eco.log 2>&1; \
+	signoff run signoff/wcb_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/wcb_top_eco.log 2>&1; \
 	    status=$$?; tail -3 build/signoff/wcb_top_eco.log; exit $$status
 
-# make signoff-update runs the ECOs, their sign-off and the update's checks,
-# on the pre-update levels that make signoff built and signed off. It is kept
-# out of make signoff until both update runs have been made whole once and
-# recorded in runs/signoff.csv.
+# make signoff runs the update after the pre-update levels: the ECO builds
+# after the pre-update builds, the updated levels' whole sign-off after the
+# pre-update runs, and the update's checks after the pre-update checks.
+SIGNOFF_BUILDS += eco-slice eco-top
+SIGNOFF_RUNS   += signoff-slice_eco signoff-top_eco
+SIGNOFF_CHECKS += check-banned check-kept-slice check-kept-top check-flat-timing-eco check-insertion-eco check-scan-eco
+SIGNOFF_LEVELS += wcb_slice_eco wcb_top_eco
+
+# make signoff-update runs the update's parts alone, on pre-update levels
+# that are already built and signed off.
 UPDATE_PARTS := eco-slice eco-top signoff-slice_eco signoff-top_eco \
                 check-banned check-kept-slice check-kept-top check-flat-timing-eco check-insertion-eco check-scan-eco
 signoff-update:

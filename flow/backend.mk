@@ -188,6 +188,8 @@ signoff-levels: signoff-slice
 
 # Every level is built to GDS and hand-off views, each level's sign-off runs
 # whole, the slice first, and then the project's own checks of both levels.
+# The kit update (eco/eco_stage.mk) adds its ECO builds, the whole sign-off
+# of both updated levels after the pre-update runs, and its own checks.
 # Every part runs even when an earlier one fails, each into its own log, and
 # the target fails unless every part passed. A sign-off run passes only with
 # SIGNOFF PASS, because SIGNOFF OPEN also exits with 0. The summary ends with
@@ -198,10 +200,11 @@ SIGNOFF_BUILDS := slice-handoff top-handoff
 SIGNOFF_RUNS   := signoff-slice signoff-top
 SIGNOFF_CHECKS := check-flat-timing check-insertion check-scan-slice check-scan-top check-slvt \
                   check-floorplan-slice check-floorplan-top check-reset-x
+SIGNOFF_LEVELS := wcb_slice wcb_top
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/summary.txt build/signoff/wcb_slice.log build/signoff/wcb_top.log
+	@rm -f $(SIGNOFF_LOGS)/summary.txt $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).log)
 	@failed=""; \
 	for part in $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS); do \
 		log=$(SIGNOFF_LOGS)/$$part.log; \
@@ -218,7 +221,7 @@ signoff:
 		printf '%-5s %-22s %s\n' $$status $$part "$${line:-see $$log}" >> $(SIGNOFF_LOGS)/summary.txt; \
 	done; \
 	echo >> $(SIGNOFF_LOGS)/summary.txt; \
-	for level in wcb_slice wcb_top; do \
+	for level in $(SIGNOFF_LEVELS); do \
 		verdict=$$(grep '^SIGNOFF ' build/signoff/$$level.log 2>/dev/null | tail -1); \
 		printf '%-10s %s\n' $$level "$${verdict:-no SIGNOFF line in build/signoff/$$level.log}" >> $(SIGNOFF_LOGS)/summary.txt; \
 	done; \
