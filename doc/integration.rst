@@ -89,7 +89,14 @@ The Liberty views time the SRAMs from their typical-only models (0.7 V,
 25 C, derated by 10% at SS), and the top's views time each slice from the
 slice's own Liberty views. Their figures are therefore estimates. The
 folder also holds the constraints that the timing models were written with
-(``.views.sdc``), which integration does not need.
+(``.views.sdc``), which integration does not need. Each corner's Liberty is
+written in a session that has only that corner's libraries loaded, since a
+view written with several corners loaded can carry the slow corner's
+clock-to-output delays in its fast view and hide hold misses at the next
+level. The make targets check every clock-to-output table of the three
+views for the order SS, TT, FF (``scripts/check_view_corners.py``); on the
+views of run 14 the FF delays are 0.63 (slice) and 0.67 (top) of the SS
+delays at the median.
 
 2.2 Folders and make targets
 ----------------------------

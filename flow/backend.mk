@@ -149,7 +149,25 @@ check-handoff-case: slice-handoff
 		cat $(HANDOFF_CASE).log; echo "CASE WRONG: the view check failed for another reason"; exit 1; \
 	fi
 
-check-cases: check-handoff-case
+# It must also fail when the FF Liberty holds the SS view's delays, as a view
+# written with several corners loaded does.
+check-handoff-corner-case: slice-handoff
+	@rm -rf $(HANDOFF_CASE)_corner
+	@mkdir -p $(HANDOFF_CASE)_corner/handoff
+	@ln -s $(CURDIR)/$(SLICE)/handoff/* $(HANDOFF_CASE)_corner/handoff/
+	@rm $(HANDOFF_CASE)_corner/handoff/wcb_slice_FF.lib
+	@sed 's/^library (wcb_slice_SS)/library (wcb_slice_FF)/' $(SLICE)/handoff/wcb_slice_SS.lib \
+	    > $(HANDOFF_CASE)_corner/handoff/wcb_slice_FF.lib
+	@if $(call check_handoff,$(HANDOFF_CASE)_corner,wcb_slice) > $(HANDOFF_CASE)_corner.log 2>&1; then \
+		cat $(HANDOFF_CASE)_corner.log; echo "CASE WRONG: the view check passed"; exit 1; \
+	elif grep -q '^  timing views not ordered by corner: VIEWS FAIL wcb_slice' $(HANDOFF_CASE)_corner.log; then \
+		grep -E '^(  timing|HANDOFF)' $(HANDOFF_CASE)_corner.log; \
+		echo "CASE OK: the view check finds the FF Liberty with the SS delays"; \
+	else \
+		cat $(HANDOFF_CASE)_corner.log; echo "CASE WRONG: the view check failed for another reason"; exit 1; \
+	fi
+
+check-cases: check-handoff-case check-handoff-corner-case
 
 # ------------------------------------------------------------------------------
 # Bumps
@@ -235,4 +253,4 @@ signoff:
 
 .PHONY: slice-cts slice-route-global slice-route slice-final slice-gds slice-handoff slice-picture \
         top-cts top-route-global top-route top-final top-gds top-handoff top-picture \
-        cts route gds handoff pictures check-handoff-case top-bumps signoff-slice signoff-top signoff-levels signoff
+        cts route gds handoff pictures check-handoff-case check-handoff-corner-case top-bumps signoff-slice signoff-top signoff-levels signoff

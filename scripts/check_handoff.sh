@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# check_handoff.sh  Every hand-off view of one level is present
+# check_handoff.sh  Every hand-off view of one level is present and ordered
 # ==============================================================================
 
 set -uo pipefail
@@ -60,6 +60,23 @@ elif [ "$(od -A n -t x1 -N 4 "$gds" | tr -d ' ')" != 00060002 ]; then
     fault "no stream header at the start of $level.gds"
 elif ! grep -aqF "$level" "$gds"; then
     fault "no structure $level in $level.gds"
+fi
+
+# ------------------------------------------------------------------------------
+# Timing views ordered by corner
+# ------------------------------------------------------------------------------
+
+# A view written with several corners loaded can carry the slow corner's
+# clock-to-output in its fast view, which hides hold misses at the next level.
+libs=$(for corner in $corners; do echo "$folder/${level}_$corner.lib"; done)
+if ls $libs > /dev/null 2>&1; then
+    views=$((views + 1))
+    if order=$(python3 "$(dirname "$0")/check_view_corners.py" "$level" $libs 2>&1); then
+        echo "$order" | head -1
+    else
+        echo "$order"
+        fault "timing views not ordered by corner: $(echo "$order" | tail -1)"
+    fi
 fi
 
 if [ $faults -ne 0 ]; then
