@@ -277,3 +277,41 @@ signoff``, which runs both sign-off runs before the checks, the flat checks
 need a sign-off output of the current layouts. The timer summed duplicate
 entries for 12 nets in the slice's sign-off SPEF, as it did in the router's.
 No layout was rebuilt and no sign-off run was started for this record.
+
+8. Flat and top sign-off on one output path
+===========================================
+
+Run 14's flat setup figure (+39.1 ps, ``hrsp_data[37]``) is 55.1 ps below the
+top's sign-off on the same path (+94.2 ps). The path lies wholly in the top:
+``u_rsp_merge.out_data[37]`` launches at 602.5 ps and the data reaches the
+port at 1023.1 ps in both readings. The flat session was run again on run
+14's build, with ``make check-flat-timing FLAT_MODES=func FLAT_CORNERS=SS``
+and ``FLAT_EXTRA=scripts/flat_extra_port_path.tcl``, which prints the output
+delay's reference and the paths with their expanded clocks (the clean clone
+of 2b7b6b7 with that file added).
+
+The port budgets of the top are referred to the clock pin of the register
+that arrives at the mean arrival of the port registers (``-reference_pin``,
+Specification, section 3.3). That register is chosen where the constraints
+are read:
+
+* Top sign-off, slices read as their timing views: the reference is
+  ``u_regs.g_slice[7].g_counter[2].g_used.u_counter.counter[30]`` (the run's
+  ``effective.sdc``), whose clock shares the tree with the launching
+  register down to ``clkbuf_11_1_0_core_clk``.
+* Flat session, slices read as their netlists: the reference is
+  ``u_slice3/u_in.g_entry[1].data[361]``, whose clock shares the tree with
+  the launching register down to ``clkbuf_5_0_0_core_clk`` only.
+
+In the flat session the slices' port registers join the mean, and the chosen
+register sits in a slice, so the capture clock shares less of the tree with
+the launching register. Measured in the flat session, the two references
+differ by 8.9 ps of early arrival (511.2 against 520.1 ps) and by 24.9 ps of
+clock reconvergence credit (31.1 against 56.0 ps), 33.8 ps in all. The other
+21.3 ps were not measured: the top's sign-off times the upper clock tree
+with the slices' clock pins as Liberty pin loads, not as the slices' own
+wiring, and its path report does not list this path.
+
+The layout and the path are the same in both readings; the difference is the
+reference that the constraints pick. The flat figure is the lower and is the
+one given in the README and the integration notes.
