@@ -300,6 +300,15 @@ or 106.2 us at 100 MHz, for each load. Every chain shifted its pattern after
 exactly its length in the project's scan shift simulation of run 12 and of
 the ECO trial.
 
+In the functional mode each ``scan_out[i]`` shows the last flop of its
+chain, which need not have a reset, so it can stay unknown after reset until
+the chain is shifted. Integration reads ``scan_out`` in the shift mode only.
+The project's four-state reset simulation of the routed netlists therefore
+leaves ``scan_out`` out and judges every other output (``make
+check-reset-x-routed``, and ``check-reset-x-eco`` after the update); with
+``scan_out`` judged, run 14's routed netlists show it unknown from the first
+judged edge.
+
 6. Port budgets
 ===============
 

@@ -133,6 +133,10 @@ check-insertion-eco:
 	@$(ECO_CHECK) check-insertion
 check-scan-eco:
 	@$(ECO_CHECK) check-scan-slice check-scan-top
+check-slvt-eco:
+	@$(ECO_CHECK) check-slvt
+check-reset-x-eco:
+	@$(ECO_CHECK) check-reset-x-routed
 
 # ------------------------------------------------------------------------------
 # Bad inputs of the update's checks
@@ -202,13 +206,15 @@ signoff-top_eco: $(TOP_ECO)/gds.done $(SLICE_ECO)/handoff.done
 # pre-update runs, and the update's checks after the pre-update checks.
 SIGNOFF_BUILDS += eco-slice eco-top
 SIGNOFF_RUNS   += signoff-slice_eco signoff-top_eco
-SIGNOFF_CHECKS += check-banned check-kept-slice check-kept-top check-flat-timing-eco check-insertion-eco check-scan-eco
+SIGNOFF_CHECKS += check-banned check-kept-slice check-kept-top check-flat-timing-eco check-insertion-eco check-scan-eco \
+                  check-slvt-eco check-reset-x-eco
 SIGNOFF_LEVELS += wcb_slice_eco wcb_top_eco
 
 # make signoff-update runs the update's parts alone, on pre-update levels
 # that are already built and signed off.
 UPDATE_PARTS := eco-slice eco-top signoff-slice_eco signoff-top_eco \
-                check-banned check-kept-slice check-kept-top check-flat-timing-eco check-insertion-eco check-scan-eco
+                check-banned check-kept-slice check-kept-top check-flat-timing-eco check-insertion-eco check-scan-eco \
+                check-slvt-eco check-reset-x-eco
 signoff-update:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/update.txt
@@ -232,5 +238,6 @@ signoff-update:
 	test -z "$$failed"
 
 .PHONY: check-banned check-kept-slice check-kept-top check-eco check-flat-timing-eco check-insertion-eco check-scan-eco \
+        check-slvt-eco check-reset-x-eco \
         check-banned-case check-kept-case-sram_turned \
         check-kept-case-pin_layer check-kept-case-slice_shifted check-eco-cases signoff-slice_eco signoff-top_eco signoff-update

@@ -217,7 +217,7 @@ SIGNOFF_LOGS   := build/signoff/parts
 SIGNOFF_BUILDS := slice-handoff top-handoff
 SIGNOFF_RUNS   := signoff-slice signoff-top
 SIGNOFF_CHECKS := check-flat-timing check-insertion check-scan-slice check-scan-top check-slvt \
-                  check-floorplan-slice check-floorplan-top check-reset-x
+                  check-floorplan-slice check-floorplan-top check-reset-x check-reset-x-routed
 SIGNOFF_LEVELS := wcb_slice wcb_top
 
 signoff:

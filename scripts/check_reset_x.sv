@@ -173,13 +173,24 @@ module wcb_reset_x_check;
 
     // Outputs are sampled half a core cycle after each rising edge. Payloads
     // count only while their valid is high.
+    //
+    // With +scan_out_free, scan_out is not judged. In a netlist with its scan
+    // chains stitched, each scan_out shows the last flop of a chain, which
+    // need not have a reset, and it is read in shift mode only.
+    bit scan_out_free;
+    initial begin
+        scan_out_free = $test$plusargs("scan_out_free");
+        if (scan_out_free)
+            $display("scan_out not judged (+scan_out_free): stitched chains, read in shift mode only");
+    end
+
     always @(negedge core_clk) begin
         if (core_edges >= CORE_DEFINED_EDGE) begin
             if ($isunknown(ing_ready))  unknown("ing_ready");
             if ($isunknown(hrsp_valid)) unknown("hrsp_valid");
             if ($isunknown(fput_valid)) unknown("fput_valid");
             if ($isunknown(fput_last))  unknown("fput_last");
-            if ($isunknown(scan_out))   unknown("scan_out");
+            if (!scan_out_free && $isunknown(scan_out)) unknown("scan_out");
             if (hrsp_valid === 1'b1 && $isunknown(hrsp_data)) unknown("hrsp_data");
             if (fput_valid === 1'b1 && $isunknown(fput_hdr))  unknown("fput_hdr");
             if (fput_valid === 1'b1 && $isunknown(fput_data)) unknown("fput_data");

@@ -51,13 +51,14 @@ $(CELL_MODELS): $(CHECK_LIBS)
 
 RESET_X_RTL   ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 RESET_X_BENCH := scripts/check_reset_x.sv tb/ICGx1_ASAP7_75t_L.sv $(CHECK_MACROS)
-RESET_X_LINES := ^(ing_ready rose|traffic|unknown|RESET-X)
+RESET_X_LINES := ^(ing_ready rose|traffic|unknown|scan_out not judged|RESET-X)
 
-# $(1) work folder, $(2) design files. Passes only on exit 0 with a PASS line.
+# $(1) work folder, $(2) design files, $(3) plusargs. Passes only on exit 0
+# with a PASS line.
 # The run is stopped after 10 minutes, far beyond its usual few seconds.
 define reset_x_run
 	@mkdir -p $(1)
-	@status=0; timeout 600 $(SIM_CHECK) $(1)/sim wcb_reset_x_check $(RESET_X_BENCH) $(2) > $(1)/sim.log 2>&1 || status=$$?; \
+	@status=0; timeout 600 $(SIM_CHECK) $(1)/sim wcb_reset_x_check $(RESET_X_BENCH) $(2) $(3) > $(1)/sim.log 2>&1 || status=$$?; \
 	grep -E '$(RESET_X_LINES)' $(1)/sim.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^RESET-X PASS' $(1)/sim.log; then \
 		grep -q '^RESET-X' $(1)/sim.log || echo "RESET-X FAIL: no verdict, exit $$status, log $(1)/sim.log"; \
@@ -76,6 +77,16 @@ check-reset-x-gates: $(CELL_MODELS)
 		test -f $$file || { echo "RESET-X FAIL: $$file is missing, synthesis has not run"; exit 1; }; \
 	done
 	$(call reset_x_run,$(CHECKS_DIR)/reset_x_gates,$(GATE_MODELS) $(RESET_X_NETLISTS))
+
+# Routed netlists of both levels, scan chains stitched, so scan_out is not
+# judged (scripts/check_reset_x.sv)
+RESET_X_ROUTED ?= $(CHECK_TOP)/pnr/final.v $(CHECK_SLICE)/pnr/final.v
+
+check-reset-x-routed: $(CELL_MODELS)
+	@for file in $(RESET_X_ROUTED); do \
+		test -f $$file || { echo "RESET-X FAIL: $$file is missing, the level is not routed"; exit 1; }; \
+	done
+	$(call reset_x_run,$(CHECKS_DIR)/reset_x_routed,$(GATE_MODELS) $(RESET_X_ROUTED),+scan_out_free)
 
 # ------------------------------------------------------------------------------
 # SLVT share
@@ -170,6 +181,25 @@ check-reset-x-case:
 		echo "CASE OK: the reset check reports hrsp_valid unknown"; \
 	else \
 		cat $(CHECKS_DIR)/reset_x_case/check.log; echo "CASE WRONG: the reset check failed for another reason"; exit 1; \
+	fi
+
+# The routed check must fail on a top netlist whose hrsp_valid port has lost
+# its driver.
+check-reset-x-routed-case:
+	@rm -rf $(CHECKS_DIR)/reset_x_routed_case
+	@mkdir -p $(CHECKS_DIR)/reset_x_routed_case
+	@sed 's/\.Y(hrsp_valid));/.Y(hrsp_valid_cut));/' $(CHECK_TOP)/pnr/final.v > $(CHECKS_DIR)/reset_x_routed_case/wcb_top.v
+	@! cmp -s $(CHECK_TOP)/pnr/final.v $(CHECKS_DIR)/reset_x_routed_case/wcb_top.v || \
+		{ echo "CASE WRONG: the hrsp_valid driver was not found"; exit 1; }
+	@if $(CHECK_MAKE) check-reset-x-routed CHECKS_DIR=$(CHECKS_DIR)/reset_x_routed_case \
+			RESET_X_ROUTED="$(CHECKS_DIR)/reset_x_routed_case/wcb_top.v $(CHECK_SLICE)/pnr/final.v" \
+			> $(CHECKS_DIR)/reset_x_routed_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/reset_x_routed_case/check.log; echo "CASE WRONG: the routed reset check passed"; exit 1; \
+	elif grep -q '^unknown hrsp_valid ' $(CHECKS_DIR)/reset_x_routed_case/check.log; then \
+		grep -E '^(unknown|RESET-X)' $(CHECKS_DIR)/reset_x_routed_case/check.log; \
+		echo "CASE OK: the routed reset check reports hrsp_valid unknown"; \
+	else \
+		cat $(CHECKS_DIR)/reset_x_routed_case/check.log; echo "CASE WRONG: the routed reset check failed for another reason"; exit 1; \
 	fi
 
 check-slvt-case:
@@ -271,9 +301,9 @@ check-insertion-case:
 		cat $(CHECKS_DIR)/insertion_case.log; echo "CASE WRONG: the insertion check failed for another reason"; exit 1; \
 	fi
 
-check-cases: check-reset-x-case check-slvt-case check-scan-case check-scan-top-case \
+check-cases: check-reset-x-case check-reset-x-routed-case check-slvt-case check-scan-case check-scan-top-case \
              check-flat-timing-case check-flat-spef-case check-insertion-case
 
-.PHONY: check-reset-x check-reset-x-gates check-slvt check-scan check-scan-slice check-scan-top \
+.PHONY: check-reset-x check-reset-x-gates check-reset-x-routed check-reset-x-routed-case check-slvt check-scan check-scan-slice check-scan-top \
         check-flat-timing check-insertion check-reset-x-case check-slvt-case check-scan-case \
         check-scan-top-case check-flat-timing-case check-flat-spef-case check-insertion-case check-cases
