@@ -710,16 +710,19 @@ Level and run          Synthesis  Placed    Routed    After update  Limits
 =====================  =========  ========  ========  ============  ======
 ``wcb_slice``, run 12  35,239     38,025    53,285    54,401        52,000
 ``wcb_slice``, run 13  not kept   not kept  44,539    not built     52,000
-``wcb_slice``, run 14  35,233     37,920    44,539    not built     52,000
+``wcb_slice``, run 14  35,233     37,920    44,539    44,562        52,000
 ``wcb_top``, run 12    26,453     38,074    62,555    65,485        34,000
-``wcb_top``, run 14    26,245     38,065    64,361    not built     34,000
+``wcb_top``, run 14    26,245     38,065    64,361    65,665        34,000
 Block, run 12          308,365    342,274   488,835   500,693
-Block, run 14          308,109    341,425   420,673   not built
+Block, run 14          308,109    341,425   420,673   422,161
 =====================  =========  ========  ========  ============  ======
 
 The block row counts eight slices and the top's own cells. The counts after
-the update are those of the ECO trial on the run-12 layouts (record "Kit
-update by ECO on the run-12 layouts"). Run 13 rebuilt the slice alone, and
+the update are those of the ECO on each run's layouts: on run 12 the ECO
+trial (record "Kit update by ECO on the run-12 and run-14 layouts",
+sections 1 to 6), on run 14 the ECO that
+the update's sign-off runs judge (same record, section 7), counted in each
+ECO's final summary. Run 13 rebuilt the slice alone, and
 its build folder was not kept, so only its routed count is recorded (record
 of run 13, section 6); run 14 built the same slice again from a clean
 checkout, with the same layout, and the top on it (record of run 14). The limits files hold 52,000 and 34,000 cells, twice
@@ -765,8 +768,10 @@ been sorted by cause. The top's repeaters drive the spine's long buses, and
 18,904 of its 19,243 stand in the spine.
 
 The update swaps cells one for one, so it adds only what its repair needs.
-That is 1,116 hold buffers and 6 tie cells in the slice, and 2,929 hold
-buffers and one repeater at the top.
+On run 12 that was 1,116 hold buffers and 6 tie cells in the slice, and
+2,929 hold buffers and one repeater at the top. On run 14, whose slice has
+the derived port budgets, the ECO added 23 cells to the slice and 1,304 to
+the top.
 
 Some of these cells were added against timing views that are not
 signed-off models, so their counts are estimates. The slice's hold buffers
