@@ -80,10 +80,12 @@ The functional SDC is written by the router from the repository's
 constraints once the clock tree is built. Its clocks are propagated, and
 each port delay is referred to the clock pin of one register that arrives
 at the mean arrival of the port registers (``-reference_pin``). It holds no
-driving cells, because they were taken out for the timing models. The shift SDC is a copy of the repository's constraint file.
-It takes the mean clock arrival from the SDC helper of the sign-off command,
-so it can be read only where that command is installed. Port drivers and
-loads for both modes are given in section 6.
+driving cells, because they were taken out for the timing models. The
+shift SDC is written in the same way, in a session of its own at SS, from
+the repository's shift constraints with their drivers, so its port delays
+are referred to one register's clock pin as well. Neither file sources a
+script, and the view check fails on one that does. Port drivers and loads
+for both modes are given in section 6.
 
 The Liberty views time the SRAMs from their typical-only models (0.7 V,
 25 C, derated by 10% at SS), and the top's views time each slice from the

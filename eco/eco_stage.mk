@@ -57,13 +57,14 @@ $(1)/gds.done: $(1)/gds.hash
 	    -rd lefs="$(ECO_LEFS) $(6)" -rd gds="$(ECO_GDS) $(7)" -rd empty='^fakeram')
 	@touch $$@
 
-$(1)/handoff.hash: flow/handoff.tcl $(BACKEND_FILES) $(1)/gds.hash FORCE | $(1)/gds.done
+$(1)/handoff.hash: flow/handoff.tcl flow/handoff_shift.tcl $(BACKEND_FILES) $(1)/gds.hash FORCE | $(1)/gds.done
 	$$(update_hash)
 $(1)/handoff.done: $(1)/handoff.hash
 	@rm -rf $(1)/handoff
 	$$(call run_stage,$(1)/logs/3_handoff_SS,env $(3) VIEW_CORNER=SS $$(PNR_RUN) flow/handoff.tcl)
 	$$(call run_stage,$(1)/logs/3_handoff_TT,env $(3) VIEW_CORNER=TT $$(PNR_RUN) flow/handoff.tcl)
 	$$(call run_stage,$(1)/logs/3_handoff_FF,env $(3) VIEW_CORNER=FF $$(PNR_RUN) flow/handoff.tcl)
+	$$(call run_stage,$(1)/logs/3_handoff_shift,env $(3) $$(PNR_RUN) flow/handoff_shift.tcl)
 	@rm -f $(1)/handoff/$(2).spef
 	@touch $$@
 

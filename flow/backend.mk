@@ -56,13 +56,14 @@ $(1)/gds.done: $(1)/gds.hash
 	    -rd lefs="$(CELL_LEFS) $(BLOCK_LEFS_$(2))" -rd gds="$(CELL_GDS) $(6)" -rd empty='^fakeram')
 	@touch $$@
 
-$(1)/handoff.hash: flow/handoff.tcl $(BACKEND_FILES) $(1)/gds.hash FORCE | $(1)/gds.done
+$(1)/handoff.hash: flow/handoff.tcl flow/handoff_shift.tcl $(BACKEND_FILES) $(1)/gds.hash FORCE | $(1)/gds.done
 	$$(update_hash)
 $(1)/handoff.done: $(1)/handoff.hash
 	@rm -rf $(1)/handoff
 	$$(call run_stage,$(1)/logs/16_handoff_SS,env $(3) VIEW_CORNER=SS $(PNR_RUN) flow/handoff.tcl)
 	$$(call run_stage,$(1)/logs/16_handoff_TT,env $(3) VIEW_CORNER=TT $(PNR_RUN) flow/handoff.tcl)
 	$$(call run_stage,$(1)/logs/16_handoff_FF,env $(3) VIEW_CORNER=FF $(PNR_RUN) flow/handoff.tcl)
+	$$(call run_stage,$(1)/logs/16_handoff_shift,env $(3) $(PNR_RUN) flow/handoff_shift.tcl)
 	@rm -f $(1)/handoff/$(2).spef
 	@touch $$@
 
@@ -167,7 +168,23 @@ check-handoff-corner-case: slice-handoff
 		cat $(HANDOFF_CASE)_corner.log; echo "CASE WRONG: the view check failed for another reason"; exit 1; \
 	fi
 
-check-cases: check-handoff-case check-handoff-corner-case
+# And when the shift SDC is the repository's file, which sources the helper.
+check-handoff-sdc-case: slice-handoff
+	@rm -rf $(HANDOFF_CASE)_sdc
+	@mkdir -p $(HANDOFF_CASE)_sdc/handoff
+	@ln -s $(CURDIR)/$(SLICE)/handoff/* $(HANDOFF_CASE)_sdc/handoff/
+	@rm $(HANDOFF_CASE)_sdc/handoff/wcb_slice.shift.sdc
+	@cp constraints/wcb_slice.shift.sdc $(HANDOFF_CASE)_sdc/handoff/wcb_slice.shift.sdc
+	@if $(call check_handoff,$(HANDOFF_CASE)_sdc,wcb_slice) > $(HANDOFF_CASE)_sdc.log 2>&1; then \
+		cat $(HANDOFF_CASE)_sdc.log; echo "CASE WRONG: the view check passed"; exit 1; \
+	elif grep -q '^  wcb_slice.shift.sdc sources a script$$' $(HANDOFF_CASE)_sdc.log; then \
+		grep -E '^(  wcb_slice|HANDOFF)' $(HANDOFF_CASE)_sdc.log; \
+		echo "CASE OK: the view check finds the shift SDC sourcing a script"; \
+	else \
+		cat $(HANDOFF_CASE)_sdc.log; echo "CASE WRONG: the view check failed for another reason"; exit 1; \
+	fi
+
+check-cases: check-handoff-case check-handoff-corner-case check-handoff-sdc-case
 
 # ------------------------------------------------------------------------------
 # Bumps
@@ -253,4 +270,4 @@ signoff:
 
 .PHONY: slice-cts slice-route-global slice-route slice-final slice-gds slice-handoff slice-picture \
         top-cts top-route-global top-route top-final top-gds top-handoff top-picture \
-        cts route gds handoff pictures check-handoff-case check-handoff-corner-case top-bumps signoff-slice signoff-top signoff-levels signoff
+        cts route gds handoff pictures check-handoff-case check-handoff-corner-case check-handoff-sdc-case top-bumps signoff-slice signoff-top signoff-levels signoff

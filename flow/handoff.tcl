@@ -42,5 +42,4 @@ if {$corner eq "SS"} {
     file copy -force $results/final.v $handoff/$design.v
     file copy -force $results/final.spef $handoff/$design.spef
     file copy -force $results/final.gds $handoff/$design.gds
-    file copy -force $::env(CONSTRAINTS_DIR)/$design.shift.sdc $handoff/$design.shift.sdc
 }

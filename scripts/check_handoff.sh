@@ -50,6 +50,13 @@ expect "$level.v"         "^module $level \("
 expect "$level.func.sdc"  "create_clock -name core_clk"
 expect "$level.shift.sdc" "create_clock -name core_clk"
 
+# The hand-off constraints must read in any timer, so they source no script.
+for mode in func shift; do
+    if [ -s "$folder/$level.$mode.sdc" ] && grep -q '^[[:space:]]*source[[:space:]]' "$folder/$level.$mode.sdc"; then
+        fault "$level.$mode.sdc sources a script"
+    fi
+done
+
 # The GDS starts with its stream header, and the level's structure comes
 # after its cells, so its name is searched for in the whole file.
 gds=$folder/$level.gds
