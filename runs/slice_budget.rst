@@ -263,3 +263,49 @@ until they take the new budgets. The SRAM pins remain the largest class of
 hold buffers, and their padding is not explained. The HB hold cells were
 tried on the tree only. The layout was built before the comments of
 ``flow/wcb_slice.tcl`` took their committed wording, with the same settings.
+
+10. Hold at the SRAM inputs, traced
+===================================
+
+The padding of section 2 was traced on run 14's slice (the same layout as
+run 13), with two probes in ``scripts/probes``: ``sram_hold_slack.tcl``
+(hold slack at FF of all 1,193 SRAM inputs, with the driver of each) and
+``sram_hold_chains.tcl`` (the chains of hold buffers in front of them). They
+ran with the router on ``9_post_cts.odb`` with the placement estimate, which
+is where the tree's hold repair works, and on ``final.odb`` with the
+router's extraction. Nothing was rebuilt.
+
+======================================  ======  =====  ======  ======  =====
+FF hold slack, ps                       Inputs  Worst  10%     Median  90%
+======================================  ======  =====  ======  ======  =====
+After the tree's repair, hold chains    520     2.8    24.8    28.7    36.3
+After the tree's repair, others         673     3.2    6.6     22.0    36.5
+Routed, hold chains                     584     15.0   33.2    39.1    67.1
+Routed, others                          609     11.7   20.1    35.3    54.3
+======================================  ======  =====  ======  ======  =====
+
+The 584 routed inputs behind hold buffers each have a net of their own, and
+their chains are 7 buffers long on 249 inputs, 6 on 106 and 4 or 5 on 139.
+The same inputs gained a median 28.7 ps from the tree's repair to the routed
+layout; all inputs gained a median 12.0 ps.
+
+One input at the median, ``u_combine.g_bank[0].u_lo.u_ram/wd_in[103]``,
+shows the cause. Its SRAM clock pin hangs on the net of
+``clkbuf_4_2__f_core_clk`` (7 loads, 51 fF). The placement estimate prices
+the wire to the clock pin at 58.9 ps with a 134.7 ps slew at FF, so the
+SRAM clock arrives at 189.0 ps, 63 ps after the launching register (125.6
+ps), where the tree was built to clock each SRAM about 40 ps ahead of its
+registers (``flow/clock_tree.tcl``). The repair then put seven buffers
+(97 ps) in front of the input and left 28.7 ps. On the routed layout the
+same wire takes 29.7 ps with a 71.4 ps slew, the SRAM clock arrives at
+160.2 ps, still 32 ps after the register, and the slack is 61.6 ps.
+
+So the SRAM clock wires are estimated at about twice their routed delay
+when hold is repaired, and the SRAM clocks arrive after their launching
+registers, not before them. A repeat of the estimate with ``set_wire_rc
+-clock -layer M5`` after the wire settings gave the same 58.9 ps, so the
+difference is not the clock wire's layer values; the estimate's route to
+the SRAM clock pin was not examined further. The surplus left
+right after the repair (28.7 ps on this input against a 3 ps margin) was
+not explained. No layout was changed: the slice is closed, and the hold
+buffers cost area and power but no timing.
