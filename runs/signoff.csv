@@ -48,3 +48,20 @@ wcb_top,setup_slack_ns,0.04748
 wcb_top,synth_cells,26245
 wcb_top,timed_endpoints,45880
 wcb_top,wire_length_um,1.63659e+06
+wcb_top_eco,bench_cycles,14175
+wcb_top_eco,bench_ingress_permille,1000
+wcb_top_eco,bench_put_beats_permille,1000
+wcb_top_eco,bench_snoop_latency_cycles,9
+wcb_top_eco,cell_area_um2,9185.02
+wcb_top_eco,core_area_um2,313508
+wcb_top_eco,die_area_um2,316123
+wcb_top_eco,excepted_endpoints,312
+wcb_top_eco,exceptions,14
+wcb_top_eco,hold_slack_ns,0.009982
+wcb_top_eco,max_delays_ns,1
+wcb_top_eco,period_ns,1
+wcb_top_eco,power_mw,400.822
+wcb_top_eco,setup_slack_ns,0.029029
+wcb_top_eco,synth_cells,26245
+wcb_top_eco,timed_endpoints,45880
+wcb_top_eco,wire_length_um,1.64051e+06
