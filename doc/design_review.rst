@@ -248,7 +248,7 @@ DR-23  The flat timing check read the router's         minor     The flat sessio
                                                                  554.7).
 DR-24  ``make signoff`` ended with "SIGNOFF MET",      minor     The summary names its lines for the parts     ``make signoff`` of run 14.
        a word the sign-off command does not use.                 and copies each level's own verdict line.
-DR-25  A timing view written with several corners    minor     Each view is written in a session with one    ``check-handoff-corner-case``
+DR-25  A timing view written with several corners      minor     Each view is written in a session with one    ``check-handoff-corner-case``
        loaded can carry the slow clock-to-output in              corner loaded (already so), and the view      (FF Liberty holding the SS
        its fast view and hide hold misses above.                 check now holds every clock-to-output table   delays); every ``make handoff``.
                                                                  to SS > TT > FF.
@@ -257,5 +257,6 @@ DR-26  The hand-off shift SDC was the repository's     minor     It is written f
        helper and reads nowhere else.                            the view check fails on a sourcing SDC.
 DR-27  The four-state reset simulation ran on the      minor     It also runs on both routed netlists, before  ``check-reset-x-routed-case``
        RTL and the synthesized netlists only, not on             and after the update, with ``scan_out`` left  (top netlist with the
-       the routed netlists or after the update.                  out there (stitched chains, shift mode only).  ``hrsp_valid`` driver cut).
+       the routed netlists or after the update.                  out there (stitched chains, read in shift     ``hrsp_valid`` driver cut).
+                                                                 mode only).
 =====  ==============================================  ========  ============================================  ==================================
