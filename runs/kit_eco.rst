@@ -433,6 +433,50 @@ Liberty and extraction rules, 47.2 mW at TT, static IR drop 0.37% against 1%,
 caught, 98.8% of lines and 98.7% of branches covered. ``frozen`` passed
 against run 14's slice, with only the cells that the ECO swapped or added
 excepted. ``--record`` wrote these figures to ``runs/signoff.csv``, so
-``record`` compared nothing in this run. The updated top has had no whole
-run: its ``levels`` and ``power`` checks need this slice run, which now
-exists, and it was not started in this session.
+``record`` compared nothing in this run. The updated top's whole run is in
+section 9.
+
+9. Whole sign-off of the updated top
+====================================
+
+``signoff run signoff/wcb_top_eco.toml -j 8 --record`` (run 16) ran from the
+repository at commit c503a07 on the top ECO of section 7, in the same build
+folder, after run 15, which its ``levels`` check read. The ECO itself had
+been made with the scripts of commit 6f366e7, and the commits between
+change no ECO, flow or constraint file that the run reads. It took 80
+minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+====================================  =====================================
+Figure                                Run 16 (updated top)
+====================================  =====================================
+Setup, SS                             +29.0 ps, ``u_slice6/rsp_valid`` to
+                                      ``u_rsp_merge.merge_valid[3]``
+Hold, FF                              +10.0 ps, ``u_ingress.spine_data[72]``
+                                      to ``spine_data[128]`` (scan hop)
+Port skew, ``core_clk``, SS           9.7 ps against 50 ps
+Power at the workload, TT             400.8 mW (396.8 mW before the update)
+Static IR drop                        1.81% VDD, 1.73% VSS against 2%
+DRC and LVS                           clean (258 rules; the DRC check
+                                      ran through the whole 80 minutes)
+Cells placed, cell area               65,705, 9,185.0 um2
+Mutants caught                        28 of 30, 19 of 20
+Lines and branches covered            99.1%, 98.8%
+``frozen``                            passed against run 14's top, with the
+                                      ECO's moved cells excepted
+====================================  =====================================
+
+The worst IR drop moved from the spine's west end to the clock leaf buffers
+(``clkbuf_leaf_22_core_clk``, 12.7 mV); the update's extra wire capacitance
+and the 1,304 added hold buffers raise the power by 1%. ``--record`` wrote
+17 figures to ``runs/signoff.csv``, so ``record`` compared nothing here; the
+clean-checkout ``make signoff`` of the release compares them.
+
+``make check-flat-timing-eco`` and ``make check-insertion-eco`` were run
+again on the extraction of runs 15 and 16 (``build/signoff/wcb_slice_eco``
+and ``wcb_top_eco``) and gave the figures of section 7: flat setup +35.1 ps
+at SS (``u_rsp_merge.merge_valid[3]``) and hold +7.5 ps at FF, ``core_clk``
+insertion 594.6 ps and spread 55.1 ps at SS.
