@@ -30,12 +30,14 @@ South       NIC register bus, reset and   register port, ``core_rst_n``,
 Southwest   NIC clock tile                ``core_clk``
 ==========  ============================  ==========================================
 
-The figures in these notes come from three layouts, which the run table in
-``runs/`` lists. Run 12 is the routed database of both levels before the kit
-update. Run 13 is a rebuild of the slice alone on its derived port budgets,
-which the top has not yet been built on. The ECO trial is the kit update
-applied by ECO to the run-12 layouts (record "Kit update by ECO on the
-run-12 layouts"). Each table names the layout of each figure.
+The figures in these notes come from the layouts that the run table in
+``runs/`` lists. Run 14 is the signed-off database of both levels before the
+kit update, built from a clean checkout. Runs 15 and 16 are the whole
+sign-off of both levels after the update, the kit ECO applied to run 14's
+layouts (record "Kit update by ECO on the run-12 and run-14 layouts",
+sections 7 to 9). Run 12 is an earlier build of both levels and the ECO
+trial the update on it; some figures still come from them. Each table names
+the layout of each figure.
 
 2. Hand-off views
 =================
@@ -159,22 +161,20 @@ presents is given below, measured flat over both levels with the sign-off
 extraction where it is marked so, and with the router's extraction
 otherwise.
 
-=========================================  ==========  ===========  ========  ======================
-Figure                                     Before      After        Limit     Source
-=========================================  ==========  ===========  ========  ======================
-Latest register, SS, sign-off extraction   573.3 ps                 600 ps    run 12
-Latest register, SS                        554.7 ps    582.2 ps     600 ps    run 12, ECO trial
-Spread, SS, sign-off extraction            54.1 ps                  100 ps    run 12
-Spread, SS                                 52.8 ps     63.4 ps      100 ps    run 12, ECO trial
-Latest register, FF, sign-off extraction   410.3 ps                           run 12
-Latest register, FF                        392.3 ps    415.1 ps               run 12, ECO trial
-Mean register arrival, top alone, SS       549 ps                             run 12 sign-off
-Port register skew, SS                     12.7 ps                  50 ps     run 12 sign-off
-=========================================  ==========  ===========  ========  ======================
+===========================================  ==========  ===========  ========  ======================
+Figure                                       Before      After        Limit     Source
+===========================================  ==========  ===========  ========  ======================
+Latest register, SS, sign-off extraction     580.5 ps    594.6 ps     600 ps    run 14; runs 15, 16
+Spread, SS, sign-off extraction              49.8 ps     55.1 ps      100 ps    run 14; runs 15, 16
+Latest register, FF, sign-off extraction     419.5 ps    427.5 ps               run 14; runs 15, 16
+Mean port register arrival, top alone, SS    558.7 ps    569.9 ps               run 14; run 16
+Port register skew, SS                       8.8 ps      9.7 ps       50 ps     run 14; run 16
+===========================================  ==========  ===========  ========  ======================
 
-The latest register of run 12 is ``u_slice0/age_limit_q[7]``. The insertion
-has moved by up to 40 ps from one build of the top to the next, which is more
-than the margin that it keeps (section 9).
+The latest register is ``u_slice4/u_rsp.rsp_valid_q`` before the update and
+``u_slice7/u_rsp.rsp_valid_q`` after it. The insertion has moved by up to
+40 ps from one build of the top to the next, which is more than the margin
+that it keeps after the update (section 9).
 
 ``reg_clk`` has no insertion limit. Its port budgets count from its arrival
 at the register port's flops.
@@ -264,14 +264,14 @@ Each SRAM is counted at 5 mW in the analysis, and the cells' power comes
 from the sustained workload. The power at TT on that workload is given
 below.
 
-==========================  ===========  ======================
-Figure                      Power        Source
-==========================  ===========  ======================
-Block                       397.5 mW     run 12 sign-off
-Eight slices of the block   376.0 mW     run 12 sign-off
-One slice                   47.0 mW      run 12 sign-off
-One slice                   46.9 mW      run 13 sign-off
-==========================  ===========  ======================
+============================  ===========  ======================
+Figure                        Power        Source
+============================  ===========  ======================
+Block                         396.8 mW     run 14 sign-off
+Block, after the update       400.8 mW     run 16 sign-off
+One slice                     46.9 mW      run 14 sign-off
+One slice, after the update   47.2 mW      run 15 sign-off
+============================  ===========  ======================
 
 5. Scan
 =======
@@ -281,8 +281,8 @@ The block has 16 scan chains, each between ``scan_in[i]`` and
 14 hold the ``core_clk`` flops, each a run of top flops and whole slice
 chains, and chain 15 holds the 64 ``reg_clk`` flops of the register port. No
 chain crosses a clock domain. Shift runs at 100 MHz on both clocks with
-``scan_en`` at 1. The chain lengths of run 12 are given below in flops, and
-the ECO keeps every scan connection.
+``scan_en`` at 1. The chain lengths of run 14, the same as run 12's, are
+given below in flops, and the ECO keeps every scan connection.
 
 =====  ======  ==========  =====  ======  ==========
 Chain  Clock   Flops       Chain  Clock   Flops
@@ -299,8 +299,8 @@ Chain  Clock   Flops       Chain  Clock   Flops
 
 The chains hold 121,975 flops in all. The longest takes 10,620 shift cycles,
 or 106.2 us at 100 MHz, for each load. Every chain shifted its pattern after
-exactly its length in the project's scan shift simulation of run 12 and of
-the ECO trial.
+exactly its length in the project's scan shift simulation of runs 12 and 14
+and of the ECOs on both.
 
 In the functional mode each ``scan_out[i]`` shows the last flop of its
 chain, which need not have a reset, so it can stay unknown after reset until
@@ -344,8 +344,8 @@ Every input is assumed to be driven no weaker than ``BUFx4_ASAP7_75t_L``, and
 every output to drive at most 10 fF. The resets are asynchronous, so only
 their wire to the first synchronizer stage is bounded, to 1000 ps, and hold
 does not apply to them. The block meets every budget at SS and FF in both
-modes in its sign-off of run 12 (setup +63.2 ps and hold +9.8 ps at worst)
-and in the sign-off timing of the ECO trial (+51.3 ps and +7.2 ps).
+modes in its sign-off of run 14 (setup +47.5 ps and hold +8.4 ps at worst)
+and after the update in run 16 (+29.0 ps and +10.0 ps).
 
 7. Integration rules
 ====================
@@ -487,10 +487,10 @@ Test control             Holds ``scan_en`` at 0 in functional mode and shifts at
 9. Misses and thin margins
 ==========================
 
-Both levels are signed off before the update (run 14, ``runs/closure.rst``).
-The levels after the update have had sign-off timing and layout checks only,
-on run 12's layouts, with no whole sign-off run. The items that integration
-should know are listed below with their figures.
+Both levels are signed off before the update (run 14, ``runs/closure.rst``)
+and after it (runs 15 and 16, the ECO on run 14's layouts, record of the
+kit ECO, sections 8 and 9). The items that integration should know are
+listed below with their figures.
 
 ==================================  =============================  ========================  ===========
 Item                                Layout                         Figure                    Limit
@@ -505,12 +505,15 @@ Snoop to host response              run 14 sign-off bench          9 cycles     
 Longest top scan chain              run 14                         10,620 flops, 106.2 us
 Shortest top scan chain             run 14                         64 flops
 Static IR drop, top                 run 14 sign-off                1.71% VDD, 1.63% VSS      2%
+Static IR drop, top                 run 16 sign-off (update)       1.81% VDD, 1.73% VSS      2%
 Static IR drop, slice               run 14 sign-off                0.35%                     1%
+Static IR drop, slice               run 15 sign-off (update)       0.35% VDD, 0.37% VSS      1%
 Setup and hold, top                 run 14 sign-off                +47.5 ps, +8.4 ps         0
-Setup and hold, top                 ECO trial sign-off timing      +51.3 ps, +7.2 ps         0
+Setup and hold, top                 run 16 sign-off (update)       +29.0 ps, +10.0 ps        0
 Setup and hold, slice               run 14 sign-off                +5.0 ps, +6.8 ps          0
-Setup and hold, slice               ECO trial sign-off timing      +5.8 ps, +5.8 ps          0
+Setup and hold, slice               run 15 sign-off (update)       +7.2 ps, +7.5 ps          0
 Flat setup and hold, both levels    run 14, sign-off extraction    +39.1 ps, +6.8 ps         0
+Flat setup and hold, both levels    runs 15, 16, sign-off ext.     +35.1 ps, +7.5 ps         0
 SRAM timing views                   every run                      typical only              SS and FF
 ==================================  =============================  ========================  ===========
 
@@ -533,8 +536,9 @@ cycles, with no cycle to spare when it misses its response slot.
 
 The top's static IR drop and DRC, which failed in run 12, pass in run 14 on
 the grid that adds M7 and M8 straps over the slices and caps the spine's
-supply stacks (``runs/top_ir.rst``). The update changes no supply wire, and
-its IR drop and DRC were not checked.
+supply stacks (``runs/top_ir.rst``). The update changes no supply wire; its
+higher power (400.8 mW against 396.8 mW) raises the top's drop to 1.81%,
+and DRC passes at both levels after it (runs 15 and 16).
 
 The SRAMs have typical-only timing models, so every timing figure that passes
 through an SRAM, and the Liberty views that contain them, are estimates.
