@@ -14,6 +14,10 @@ ECO_LEFS     := $(addprefix $(ECO_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7s
                   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef)
 ECO_GDS      := $(addprefix $(ECO_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
+# The kit's files come from make kit, so a clean build makes the kit before
+# any stage that lists one of them.
+$(ECO_RULES) $(ECO_GDS) $(ECO_LEFS): $(ECO_KIT)/kit.done ;
+
 SLICE_ECO     := $(BUILD)/wcb_slice_eco
 TOP_ECO       := $(BUILD)/wcb_top_eco
 ECO_VIEWS     := $(CURDIR)/$(SLICE_ECO)/handoff
