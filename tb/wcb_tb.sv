@@ -1405,7 +1405,23 @@ module wcb_tb;
         end
         wait_quiet(5000, "CX-1 clean-up");
 
+        race_snoop_crossings(0);
+    endtask
+
+    // CX-2 and CX-3 in one slice, on set 0
+    task automatic race_snoop_crossings(input int slice);
+        bit [39:0]  a;
+        bit [39:0]  b[4];
+        bit [39:0]  addrs[$];
+        a = line_at(slice, 0, 0);
+        for (int i = 0; i < 4; i++) begin
+            b[i] = line_at(slice, 0, i + 1);
+        end
+        completion_latency = 60;
+        dirty_percent      = 100;
+
         // CX-2: EVICT right behind a forwarded SNOOP
+        addrs = '{a};
         own_lines(addrs);
         completions_held = 1'b1;
         void'(send_snoop(a));
@@ -1413,7 +1429,8 @@ module wcb_tb;
         wait_cycles(150);
         completions_held = 1'b0;
         wait_quiet(5000, "CX-2");
-        reg_expect(counter_address(0, COUNTER_PROTO_ERRORS), model.count_proto_errors[0], "CX-2 PROTO_ERRORS");
+        reg_expect(counter_address(slice, COUNTER_PROTO_ERRORS), model.count_proto_errors[slice],
+                   $sformatf("CX-2 slice %0d PROTO_ERRORS", slice));
 
         // CX-3: forwarded SNOOP right behind a victim recall
         recalls_seen.delete();
@@ -1872,6 +1889,11 @@ module wcb_tb;
         completion_latency = 120;
         start_block(1'b1);
         if (race_selected("counterexamples")) race_counterexamples();
+        if (race_selected("crossings")) begin
+            for (int slice = 1; slice < SLICES; slice++) begin
+                race_snoop_crossings(slice);
+            end
+        end
         slice_sequences();
         if (race_selected("dr3")) race_dr3();
         if (race_selected("dr2")) race_dr2();
