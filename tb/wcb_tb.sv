@@ -1777,13 +1777,15 @@ module wcb_tb;
     // the slice takes all four lines.
     task automatic race_group_table();
         wcb_message late;
+        wcb_message oldest;
         bit [39:0]  first;
         bit [39:0]  last;
         set_control(32'h0000_FF01);
         for (int slice = 0; slice < SLICES; slice++) begin
             put_log.delete();
             put_log_cycles.delete();
-            for (int block = 0; block < 32; block++) begin
+            oldest = send_evict(block_line(slice, 2100, 0));
+            for (int block = 1; block < 32; block++) begin
                 void'(send_evict(block_line(slice, 2100 + block, 0)));
             end
             late = send_evict(block_line(slice, 2132, 0));
@@ -1796,6 +1798,15 @@ module wcb_tb;
             if (put_log.size() == 0) begin
                 fail($sformatf("slice %0d: no group drained within 120 cycles of a block arriving at a full group table",
                                slice));
+            end else if (slice == 0 || slice == SLICES - 1) begin
+                $display("NOTE slice %0d: first put %0d cycles after the first of 32 blocks", slice,
+                         put_log_cycles[0] - oldest.cycle);
+            end
+            if (put_log.size() != 0 && put_log_cycles[0] >= oldest.cycle + 255) begin
+                // Only the need for a group can drain one this early, because
+                // no group has gone 255 cycles (AGE_LIMIT) without a line.
+                fail($sformatf("slice %0d: first put %0d cycles after the first line, where a full group table should have drained a group before AGE_LIMIT",
+                               slice, put_log_cycles[0] - oldest.cycle));
             end
             foreach (put_log[i]) begin
                 if (put_log[i][39:0] < first || put_log[i][39:0] > last || put_log[i][41:40] != 2'd0) begin
