@@ -168,6 +168,8 @@ module wcb_tb;
     bit            stretch_high = 1'b1;
     bit            response_pending = 1'b0;
     longint        response_first = 0;
+    bit            log_responses = 1'b0;
+    int            response_slices[$];
 
     // Fabric model
     int            credit_pool_size = 128;
@@ -461,6 +463,9 @@ module wcb_tb;
         if (hrsp_valid === 1'b1 && hrsp_ready === 1'b1) begin
             model.response(hrsp_data, response_first);
             host_response(hrsp_data);
+            if (log_responses) begin
+                response_slices.push_back(int'(hrsp_data[61:59]));
+            end
             response_pending = 1'b0;
             last_activity    = cycle;
         end
@@ -2343,6 +2348,27 @@ module wcb_tb;
     // Run: backpressure and starvation
     // ========================================================================
 
+    // Every slice holds 16 CMPs when hrsp_ready rises, and the columns are
+    // served in round-robin order, so each column gets a quarter of the
+    // first responses. Six of 32 leaves room for the FIFOs' refill.
+    function automatic void check_column_turns(int count);
+        int turns[4];
+        for (int column = 0; column < 4; column++) begin
+            turns[column] = 0;
+        end
+        for (int i = 0; i < count && i < response_slices.size(); i++) begin
+            turns[response_slices[i] / 2]++;
+        end
+        $display("NOTE first %0d responses after the hrsp stall by column: %0d %0d %0d %0d", count,
+                 turns[0], turns[1], turns[2], turns[3]);
+        for (int column = 0; column < 4; column++) begin
+            if (turns[column] < 6) begin
+                fail($sformatf("column %0d sent %0d of the first %0d responses after the hrsp stall, though every column had CMPs waiting",
+                               column, turns[column], count));
+            end
+        end
+    endfunction
+
     task automatic test_backpressure();
         bit [39:0]  addrs[$];
         wcb_message probes[2];
@@ -2427,8 +2453,12 @@ module wcb_tb;
         wait_puts(addrs.size(), 3000);
         completions_held = 1'b0;
         wait_cycles(400);
+        response_slices.delete();
+        log_responses = 1'b1;
         ready_mode = READY_ALWAYS;
         wait_quiet(10000, "completions while hrsp is held");
+        log_responses = 1'b0;
+        check_column_turns(32);
 
         // Round robin over the response columns: a SNOOP of an absent line
         // in one column meets sustained CMPs of the other three.
