@@ -168,6 +168,8 @@ module wcb_tb;
     bit            stretch_high = 1'b1;
     bit            response_pending = 1'b0;
     longint        response_first = 0;
+    bit            log_responses = 1'b0;
+    int            response_slices[$];
 
     // Fabric model
     int            credit_pool_size = 128;
@@ -461,6 +463,9 @@ module wcb_tb;
         if (hrsp_valid === 1'b1 && hrsp_ready === 1'b1) begin
             model.response(hrsp_data, response_first);
             host_response(hrsp_data);
+            if (log_responses) begin
+                response_slices.push_back(int'(hrsp_data[61:59]));
+            end
             response_pending = 1'b0;
             last_activity    = cycle;
         end
@@ -1405,7 +1410,23 @@ module wcb_tb;
         end
         wait_quiet(5000, "CX-1 clean-up");
 
+        race_snoop_crossings(0);
+    endtask
+
+    // CX-2 and CX-3 in one slice, on set 0
+    task automatic race_snoop_crossings(input int slice);
+        bit [39:0]  a;
+        bit [39:0]  b[4];
+        bit [39:0]  addrs[$];
+        a = line_at(slice, 0, 0);
+        for (int i = 0; i < 4; i++) begin
+            b[i] = line_at(slice, 0, i + 1);
+        end
+        completion_latency = 60;
+        dirty_percent      = 100;
+
         // CX-2: EVICT right behind a forwarded SNOOP
+        addrs = '{a};
         own_lines(addrs);
         completions_held = 1'b1;
         void'(send_snoop(a));
@@ -1413,7 +1434,8 @@ module wcb_tb;
         wait_cycles(150);
         completions_held = 1'b0;
         wait_quiet(5000, "CX-2");
-        reg_expect(counter_address(0, COUNTER_PROTO_ERRORS), model.count_proto_errors[0], "CX-2 PROTO_ERRORS");
+        reg_expect(counter_address(slice, COUNTER_PROTO_ERRORS), model.count_proto_errors[slice],
+                   $sformatf("CX-2 slice %0d PROTO_ERRORS", slice));
 
         // CX-3: forwarded SNOOP right behind a victim recall
         recalls_seen.delete();
@@ -1760,13 +1782,15 @@ module wcb_tb;
     // the slice takes all four lines.
     task automatic race_group_table();
         wcb_message late;
+        wcb_message oldest;
         bit [39:0]  first;
         bit [39:0]  last;
         set_control(32'h0000_FF01);
         for (int slice = 0; slice < SLICES; slice++) begin
             put_log.delete();
             put_log_cycles.delete();
-            for (int block = 0; block < 32; block++) begin
+            oldest = send_evict(block_line(slice, 2100, 0));
+            for (int block = 1; block < 32; block++) begin
                 void'(send_evict(block_line(slice, 2100 + block, 0)));
             end
             late = send_evict(block_line(slice, 2132, 0));
@@ -1779,6 +1803,15 @@ module wcb_tb;
             if (put_log.size() == 0) begin
                 fail($sformatf("slice %0d: no group drained within 120 cycles of a block arriving at a full group table",
                                slice));
+            end else if (slice == 0 || slice == SLICES - 1) begin
+                $display("NOTE slice %0d: first put %0d cycles after the first of 32 blocks", slice,
+                         put_log_cycles[0] - oldest.cycle);
+            end
+            if (put_log.size() != 0 && put_log_cycles[0] >= oldest.cycle + 255) begin
+                // Only the need for a group can drain one this early, because
+                // no group has gone 255 cycles (AGE_LIMIT) without a line.
+                fail($sformatf("slice %0d: first put %0d cycles after the first line, where a full group table should have drained a group before AGE_LIMIT",
+                               slice, put_log_cycles[0] - oldest.cycle));
             end
             foreach (put_log[i]) begin
                 if (put_log[i][39:0] < first || put_log[i][39:0] > last || put_log[i][41:40] != 2'd0) begin
@@ -1872,6 +1905,11 @@ module wcb_tb;
         completion_latency = 120;
         start_block(1'b1);
         if (race_selected("counterexamples")) race_counterexamples();
+        if (race_selected("crossings")) begin
+            for (int slice = 1; slice < SLICES; slice++) begin
+                race_snoop_crossings(slice);
+            end
+        end
         slice_sequences();
         if (race_selected("dr3")) race_dr3();
         if (race_selected("dr2")) race_dr2();
@@ -2310,6 +2348,27 @@ module wcb_tb;
     // Run: backpressure and starvation
     // ========================================================================
 
+    // Every slice holds 16 CMPs when hrsp_ready rises, and the columns are
+    // served in round-robin order, so each column gets a quarter of the
+    // first responses. Six of 32 leaves room for the FIFOs' refill.
+    function automatic void check_column_turns(int count);
+        int turns[4];
+        for (int column = 0; column < 4; column++) begin
+            turns[column] = 0;
+        end
+        for (int i = 0; i < count && i < response_slices.size(); i++) begin
+            turns[response_slices[i] / 2]++;
+        end
+        $display("NOTE first %0d responses after the hrsp stall by column: %0d %0d %0d %0d", count,
+                 turns[0], turns[1], turns[2], turns[3]);
+        for (int column = 0; column < 4; column++) begin
+            if (turns[column] < 6) begin
+                fail($sformatf("column %0d sent %0d of the first %0d responses after the hrsp stall, though every column had CMPs waiting",
+                               column, turns[column], count));
+            end
+        end
+    endfunction
+
     task automatic test_backpressure();
         bit [39:0]  addrs[$];
         wcb_message probes[2];
@@ -2394,8 +2453,12 @@ module wcb_tb;
         wait_puts(addrs.size(), 3000);
         completions_held = 1'b0;
         wait_cycles(400);
+        response_slices.delete();
+        log_responses = 1'b1;
         ready_mode = READY_ALWAYS;
         wait_quiet(10000, "completions while hrsp is held");
+        log_responses = 1'b0;
+        check_column_turns(32);
 
         // Round robin over the response columns: a SNOOP of an absent line
         // in one column meets sustained CMPs of the other three.
