@@ -33,4 +33,8 @@ Run  Level       Stage reached    WNS     TNS    Hold    Overflow  DRC    Area  
 14   wcb_top     sign-off         +47.5   0      +8.4    717       0      8,408   2b7b6b7
 15   wcb_slice   ECO sign-off     +7.2    0      +7.5    n/a       0      8,945   6f366e7
 16   wcb_top     ECO sign-off     +29.0   0      +10.0   n/a       0      9,185   6f366e7
+17   wcb_slice   release          +5.0    0      +6.8    0         0      8,471   b3fb82a
+17   wcb_top     release          +47.5   0      +8.4    717       0      8,408   b3fb82a
+17   wcb_slice   release, update  +7.2    0      +7.5    n/a       0      8,945   b3fb82a
+17   wcb_top     release, update  +29.0   0      +10.0   n/a       0      9,185   b3fb82a
 ===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======
