@@ -111,4 +111,10 @@ keeps 5.4 ps under its limit.
 The bench checks that catch the top's three surviving mutants came after
 the release commit (``runs/mutants.rst``), so this run's top mutants read
 28 of 30 and 19 of 20; the slice's three survivors change nothing at the
-ports and stay alive. ``make check-cases`` was not run on this build.
+ports and stay alive.
+
+``make -k check-cases`` ran afterwards in the same clone, on this build
+(4 minutes): each of its 15 bad inputs failed its check for the stated
+reason ("CASE OK"), the three new ones included (the FF Liberty holding the
+SS delays, the shift SDC sourcing a script, the routed top netlist with
+``hrsp_valid``'s driver cut).
