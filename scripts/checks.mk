@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk  Reset, SLVT, scan and flat timing checks
+# checks.mk  Reset, SLVT, scan, flat timing and class checks
 # ==============================================================================
 
 ifndef SIM
@@ -160,6 +160,58 @@ check-insertion:
 		--insertion-limit $(INSERTION_LIMIT_PS) --skew-limit $(SKEW_LIMIT_PS) --work $(FLAT_DIR)/insertion
 
 # ------------------------------------------------------------------------------
+# Hold buffers and power by class
+# ------------------------------------------------------------------------------
+
+# Each routed level's hold buffers by path class, read by the router from its
+# final database on 4 threads. The tables go to HOLD_DIR.
+HOLD_DIR        ?= $(CHECKS_DIR)/hold
+CHECK_SLICE_ECO  = $(CHECK_BUILD)/wcb_slice_eco
+CHECK_TOP_ECO    = $(CHECK_BUILD)/wcb_top_eco
+
+# $(1) level, $(2) level folder, $(3) kit
+hold_classes = env DESIGN=$(1) RESULTS_DIR=$(abspath $(2))/pnr REPORTS_DIR=$(abspath $(HOLD_DIR))/$(notdir $(2)) \
+               PLATFORM_DIR=$(abspath $(3)) STAGE=final $(PNR_RUN) scripts/hold_buffers.tcl
+
+hold-classes-slice hold-classes-top hold-classes-slice-eco hold-classes-top-eco hold-classes-case: THREADS = 4
+
+hold-classes-slice:
+	$(call hold_classes,wcb_slice,$(CHECK_SLICE),$(PLATFORM_DIR))
+hold-classes-top:
+	$(call hold_classes,wcb_top,$(CHECK_TOP),$(PLATFORM_DIR))
+hold-classes-slice-eco:
+	$(call hold_classes,wcb_slice,$(CHECK_SLICE_ECO),$(CHECK_BUILD)/kit)
+hold-classes-top-eco:
+	$(call hold_classes,wcb_top,$(CHECK_TOP_ECO),$(CHECK_BUILD)/kit)
+hold-classes: hold-classes-slice hold-classes-top hold-classes-slice-eco hold-classes-top-eco
+
+# Power and area by cell class from the power table of each level's sign-off
+# run. The top's slices draw the power of the slice's own run.
+POWER_SLICE     ?= $(CHECK_SIGNOFF)/wcb_slice
+POWER_TOP       ?= $(CHECK_SIGNOFF)/wcb_top
+POWER_SLICE_ECO ?= $(CHECK_SIGNOFF)/wcb_slice_eco
+POWER_TOP_ECO   ?= $(CHECK_SIGNOFF)/wcb_top_eco
+POWER_CELLS     := asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef
+POWER_LEFS      := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(POWER_CELLS))
+POWER_ECO_LEFS   = $(addprefix $(CHECK_BUILD)/kit/lef/,$(POWER_CELLS))
+
+# $(1) label, $(2) sign-off output, then further options
+power_classes = python3 scripts/power_breakdown.py --label $(1) --instances $(2)/power/instances.tsv \
+                --report $(2)/report.json --limits signoff/$(patsubst %_eco,%,$(1)).limits.toml
+
+power-classes-slice:
+	$(call power_classes,wcb_slice,$(POWER_SLICE)) --lef $(POWER_LEFS)
+power-classes-top:
+	$(call power_classes,wcb_top,$(POWER_TOP)) --block wcb_slice=$(POWER_SLICE)/report.json \
+	    --lef $(POWER_LEFS) $(CHECK_SLICE)/handoff/wcb_slice.lef
+power-classes-slice-eco:
+	$(call power_classes,wcb_slice_eco,$(POWER_SLICE_ECO)) --lef $(POWER_ECO_LEFS)
+power-classes-top-eco:
+	$(call power_classes,wcb_top_eco,$(POWER_TOP_ECO)) --block wcb_slice=$(POWER_SLICE_ECO)/report.json \
+	    --lef $(POWER_ECO_LEFS) $(CHECK_SLICE_ECO)/handoff/wcb_slice.lef
+power-classes: power-classes-slice power-classes-top power-classes-slice-eco power-classes-top-eco
+
+# ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 
@@ -301,9 +353,41 @@ check-insertion-case:
 		cat $(CHECKS_DIR)/insertion_case.log; echo "CASE WRONG: the insertion check failed for another reason"; exit 1; \
 	fi
 
+# The top's classes must fail on the slice's database, whose SRAMs are no
+# hard block of the top.
+hold-classes-case:
+	@mkdir -p $(HOLD_DIR)/case
+	@if $(call hold_classes,wcb_top,$(CHECK_SLICE),$(PLATFORM_DIR)) > $(HOLD_DIR)/case/check.log 2>&1; then \
+		cat $(HOLD_DIR)/case/check.log; echo "CASE WRONG: the hold classes passed"; exit 1; \
+	elif grep -Eq 'cannot place hold[0-9]+: it reaches a hard block that is not one of wcb_slice' $(HOLD_DIR)/case/check.log; then \
+		grep -E '^Error' $(HOLD_DIR)/case/check.log; \
+		echo "CASE OK: the top's hold classes cannot place a buffer of the slice"; \
+	else \
+		cat $(HOLD_DIR)/case/check.log; echo "CASE WRONG: the hold classes failed for another reason"; exit 1; \
+	fi
+
+# The slice's power table with one total that is not a number
+power-classes-case:
+	@mkdir -p $(CHECKS_DIR)/power_case/power
+	@sed '5s/\t[^\t]*$$/\tnone/' $(POWER_SLICE)/power/instances.tsv > $(CHECKS_DIR)/power_case/power/instances.tsv
+	@! cmp -s $(POWER_SLICE)/power/instances.tsv $(CHECKS_DIR)/power_case/power/instances.tsv || \
+		{ echo "CASE WRONG: the power table was not changed"; exit 1; }
+	@cp $(POWER_SLICE)/report.json $(CHECKS_DIR)/power_case/report.json
+	@if $(call power_classes,wcb_slice,$(CHECKS_DIR)/power_case) --lef $(POWER_LEFS) \
+			> $(CHECKS_DIR)/power_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/power_case/check.log; echo "CASE WRONG: the power classes passed"; exit 1; \
+	elif grep -q 'instances.tsv:5: a power column is not a number' $(CHECKS_DIR)/power_case/check.log; then \
+		cat $(CHECKS_DIR)/power_case/check.log; \
+		echo "CASE OK: the power classes stop on line 5"; \
+	else \
+		cat $(CHECKS_DIR)/power_case/check.log; echo "CASE WRONG: the power classes failed for another reason"; exit 1; \
+	fi
+
 check-cases: check-reset-x-case check-reset-x-routed-case check-slvt-case check-scan-case check-scan-top-case \
-             check-flat-timing-case check-flat-spef-case check-insertion-case
+             check-flat-timing-case check-flat-spef-case check-insertion-case hold-classes-case power-classes-case
 
 .PHONY: check-reset-x check-reset-x-gates check-reset-x-routed check-reset-x-routed-case check-slvt check-scan check-scan-slice check-scan-top \
         check-flat-timing check-insertion check-reset-x-case check-slvt-case check-scan-case \
-        check-scan-top-case check-flat-timing-case check-flat-spef-case check-insertion-case check-cases
+        check-scan-top-case check-flat-timing-case check-flat-spef-case check-insertion-case check-cases \
+        hold-classes hold-classes-slice hold-classes-top hold-classes-slice-eco hold-classes-top-eco hold-classes-case \
+        power-classes power-classes-slice power-classes-top power-classes-slice-eco power-classes-top-eco power-classes-case

@@ -1,0 +1,269 @@
+.. ============================================================================
+.. recovery.rst  Release 1.1 recovery from the release 1.0 layouts
+.. ============================================================================
+
+=====================
+Release 1.1 recovery
+=====================
+
+1. Release 1.0 breakdown
+========================
+
+Release 1.0 signs off both levels before and after the kit update, but the
+hold buffers of its top were never sorted by cause, and the power and area of
+neither level by cell class. This section gives both breakdowns for the four
+levels, as the base of the recovery work.
+
+1.1 Build and commands
+----------------------
+
+The layouts were read from a clean rebuild of the flow of commit 38e197d in
+``/var/cache/wcb/b10``, from the RTL through the kit update by ECO. They are
+meant to be those of runs 14 to 17, but they were not compared with them.
+The cell counts, standard cell areas and powers below equal the figures that
+the specification (section 11.1), ``runs/runs.rst`` and the README record for
+those runs.
+
+The hold buffers of each level were sorted by ``scripts/hold_buffers.tcl`` on
+its ``pnr/final.odb``, run by the router on 4 threads. Power comes from the
+sign-off command's power check alone, at TT on the workload, run one level at
+a time into a folder of its own. The configurations name their inputs under
+``build/``, so the runs were made from a checkout whose ``build/`` linked each
+level folder and the kit to the rebuild, and whose ``build/signoff/wcb_slice``
+and ``build/signoff/wcb_slice_eco`` linked to the slice's two power runs.
+``scripts/power_breakdown.py`` then sorted the ``power/instances.tsv`` of each
+run. The commands were:
+
+.. code-block:: text
+
+   make hold-classes CHECK_BUILD=/var/cache/wcb/b10 CHECKS_DIR=/var/cache/wcb/h_break/checks
+   signoff run signoff/wcb_slice.toml --only power --out /var/cache/wcb/h_break/power_slice -j 4
+   signoff run signoff/wcb_slice_eco.toml --only power --out /var/cache/wcb/h_break/power_slice_eco -j 4
+   signoff run signoff/wcb_top.toml --only power --out /var/cache/wcb/h_break/power_top -j 4
+   signoff run signoff/wcb_top_eco.toml --only power --out /var/cache/wcb/h_break/power_top_eco -j 4
+   make power-classes CHECK_BUILD=/var/cache/wcb/b10 CHECK_SIGNOFF=/var/cache/wcb/h_break/signoff
+
+Every power run passed its check and ended ``SIGNOFF PARTIAL``, as a run with
+``--only`` does. The check of each run is summarized below.
+
+=================  ===========  ========  ==========
+Level              Items        Time, s   power_mw
+=================  ===========  ========  ==========
+``wcb_slice``      3 of 3       1,188     46.899
+``wcb_slice_eco``  3 of 3       1,011     47.176
+``wcb_top``        4 of 4       466       21.637
+``wcb_top_eco``    4 of 4       389       23.416
+=================  ===========  ========  ==========
+
+1.2 Hold buffers by class
+-------------------------
+
+Each instance named ``hold<N>`` is followed forward through buffers and up to
+three gates to the ends that it serves, and back through buffers to its
+source. It is counted once, in the first class that fits, in the order scan,
+block pins, port outputs, port inputs, internal functional. Scan ends and
+sources are a register's ``SI`` pin, the level's ``scan_in*`` and
+``scan_out*`` ports and, at the top, the ``scan_in*`` and ``scan_out*`` pins of
+a slice. Block pins are SRAM inputs in the slice and slice inputs at the top.
+Areas are the LEF sizes that the database holds. The script fails on a level
+without hold buffers, on a database that cannot be read, and on a buffer that
+reaches a hard block of another level or has no end or no source.
+
+The slice's hold buffers, before the update (``wcb_slice``) and after it
+(``wcb_slice_eco``), are given below.
+
+====================  ========  =========  ========  =========
+Class                 Before    Before     After     After
+                      buffers   um2        buffers   um2
+====================  ========  =========  ========  =========
+Scan shift            263       20.46      286       25.68
+SRAM pins             3,226     290.96     3,226     310.10
+Port inputs           2,354     204.02     2,354     222.20
+Port outputs          0         0          0         0
+Internal functional   13        1.01       13        1.17
+Total                 5,856     516.44     5,879     559.14
+Share of all cells    13.1%     6.1%       13.2%     6.3%
+====================  ========  =========  ========  =========
+
+The top's hold buffers, before the update (``wcb_top``) and after it
+(``wcb_top_eco``), are given below. The cells are the top's own, without the
+slices.
+
+====================  ========  =========  ========  =========
+Class                 Before    Before     After     After
+                      buffers   um2        buffers   um2
+====================  ========  =========  ========  =========
+Scan hops             4,907     385.33     5,151     465.96
+Slice input pins      0         0          0         0
+Port inputs           1,598     142.27     1,748     167.06
+Port outputs          921       76.71      1,244     114.32
+Internal functional   5,983     515.18     6,570     617.89
+Total                 13,409    1,119.50   14,713    1,365.23
+Share of all cells    20.8%     13.3%      22.4%     14.9%
+====================  ========  =========  ========  =========
+
+The masters of each class are listed in the next table. Every ``BUFx2`` and
+``BUFx3`` is the LVT cell, and the other masters are those of the slice's
+port inputs (two ``BUFx2_ASAP7_75t_SL`` and three ``BUFx6f_ASAP7_75t_SL``
+before the update, three ``BUFx3_ASAP7_75t_SL`` and the same three
+``BUFx6f_ASAP7_75t_SL`` after it).
+
+=================  ====================  =======  =======  =======  =====
+Level              Class                 BUFx2    BUFx3    BUFx4    Other
+=================  ====================  =======  =======  =======  =====
+``wcb_slice``      Scan shift            219      0        44       0
+``wcb_slice``      SRAM pins             1,313    0        1,913    0
+``wcb_slice``      Port inputs           1,245    0        1,104    5
+``wcb_slice``      Internal functional   11       0        2        0
+``wcb_slice_eco``  Scan shift            0        241      45       0
+``wcb_slice_eco``  SRAM pins             0        1,313    1,913    0
+``wcb_slice_eco``  Port inputs           0        1,244    1,104    6
+``wcb_slice_eco``  Internal functional   0        11       2        0
+``wcb_top``        Scan hops             3,960    0        947      0
+``wcb_top``        Port inputs           714      0        884      0
+``wcb_top``        Port outputs          593      0        328      0
+``wcb_top``        Internal functional   3,273    0        2,710    0
+``wcb_top_eco``    Scan hops             0        4,098    1,053    0
+``wcb_top_eco``    Port inputs           0        778      970      0
+``wcb_top_eco``    Port outputs          0        867      377      0
+``wcb_top_eco``    Internal functional   0        3,611    2,959    0
+=================  ====================  =======  =======  =======  =====
+
+In the slice, the SRAM pins and the port inputs hold 95% of the hold
+buffers, and their causes are traced in the record "Slice boundary budgets
+and hold buffers", sections 2 and 10. At the top, no hold buffer serves a
+slice input pin within the three gates of the search, so no padding was
+added on the top's side for the hold of the slice views. The top's largest classes are the
+internal functional paths (44.6%) and the scan hops (36.6%).
+
+The update adds 23 hold buffers to the slice, all of them scan, and 1,304 to
+the top: 244 scan hops, 150 port inputs, 323 port outputs and 587 internal.
+It also swaps every ``BUFx2`` for ``BUFx3``. The top's hold buffers grow by
+245.7 um2, of which about 124.5 um2 is the swap of its 8,540 ``BUFx2`` and
+the rest is the added buffers.
+
+1.3 Power by class
+------------------
+
+Each instance of the power table is sorted by name and master. Registers
+are the ``DFF`` and ``SDF`` masters. The clock tree is every ``clkbuf_*``
+instance and every clock gate (``ICG`` masters). Hold buffers are ``hold*``,
+and repeaters and buffers are the router's ``load_slew*``, ``max_length*``,
+``rebuffer*``, ``split*``, ``wire*`` and ``port_buffer*``. Other logic is the
+rest of the standard cells, apart from taps and fill. The SRAM macros and
+the slices are counted apart.
+
+Each SRAM draws 5 mW besides its Liberty power, from ``power.macro_mw`` of
+the slice's limits, which the sign-off run adds and the script adds too. The
+top's runs load no slice power ("the power of wcb_slice is only what Liberty
+and power.macro_mw state", as they note), because the command matches a
+block's own run by the digest of its GDS, and the slice's power runs read no
+GDS. The slices' row at the top is therefore eight times the ``power_mw`` of
+the slice's run on the same side of the update, added by the script. The
+script checks that the classes add up to the table's total with these
+additions, and to the ``power_mw`` of the run (at the top, without the
+slices).
+
+The power of each class at TT on the workload, in mW, is given below.
+Figures marked (e) rest on the SRAMs' typical-only model and the added 5 mW
+per SRAM, and are estimates.
+
+=======================  ==========  ==============  ===========  =============
+Class                    wcb_slice   wcb_slice_eco   wcb_top      wcb_top_eco
+=======================  ==========  ==============  ===========  =============
+Registers                3.996       4.050           8.332        8.525
+Clock tree               2.577       2.624           4.436        4.506
+Hold buffers             0.356       0.419           1.033        1.366
+Repeaters and buffers    0.195       0.211           6.628        7.585
+Other logic              0.588       0.675           1.209        1.434
+Standard cells           7.712       7.979           21.637       23.416
+SRAM macros              39.186 (e)  39.197 (e)
+Slices, 8 copies                                     375.188 (e)  377.406 (e)
+Total                    46.899 (e)  47.176 (e)      396.826 (e)  400.822 (e)
+=======================  ==========  ==============  ===========  =============
+
+The slice's standard cells draw 7.7 mW against 39.2 mW of SRAMs, and its
+clock tree draws a third of the standard cell power on 3% of their area.
+The top's own cells draw 21.6 mW. Its repeaters hold 24,081 cells, of which
+19,768 are ``load_slew`` buffers drawing 5.44 mW, 3,210 ``rebuffer``, 579
+``port_buffer``, 411 ``wire`` and 113 ``max_length`` (counted from the
+``wcb_top`` table by name). The update raises the top's own power by 1.78 mW,
+mostly in the repeaters (0.96 mW) and the hold buffers (0.33 mW), and the
+slice's by 0.27 mW.
+
+1.4 Area by class
+-----------------
+
+The cell area of each class, in um2 from the kit's LEF sizes and the slice's
+hand-off LEF, is given below.
+
+=======================  ==========  ==============  ===========  =============
+Class                    wcb_slice   wcb_slice_eco   wcb_top      wcb_top_eco
+=======================  ==========  ==============  ===========  =============
+Registers                5,169.1     5,370.3         3,208.5      3,327.1
+Clock tree               262.7       263.6           125.9        125.6
+Hold buffers             516.4       559.1           1,119.5      1,365.2
+Repeaters and buffers    247.5       255.6           2,293.9      2,509.7
+Other logic              2,274.9     2,496.5         1,659.7      1,857.4
+Standard cells           8,470.6     8,945.2         8,407.6      9,185.0
+Taps and fill            9,119.0     8,644.4         81,913.3     81,135.9
+SRAM macros              7,628.9     7,628.9
+Slices, 8 copies                                     217,379.6    217,379.6
+Total                    25,218.4    25,218.4        307,700.5    307,700.5
+=======================  ==========  ==============  ===========  =============
+
+The cell count of each class is given below.
+
+=======================  ==========  ==============  ===========  =============
+Class                    wcb_slice   wcb_slice_eco   wcb_top      wcb_top_eco
+=======================  ==========  ==============  ===========  =============
+Registers                14,159      14,159          8,703        8,703
+Clock tree               982         982             685          685
+Hold buffers             5,856       5,879           13,409       14,713
+Repeaters and buffers    2,809       2,809           24,081       24,081
+Other logic              20,735      20,735          17,523       17,523
+Standard cells           44,541      44,564          64,401       65,705
+Taps and fill            61,341      61,471          336,523      335,090
+SRAM macros              5           5
+Slices                                               8            8
+=======================  ==========  ==============  ===========  =============
+
+The standard cells include the tie cells (2 in the slice, 40 at the top), so
+each count is the routed or updated count of the specification (section 11.1)
+plus these. The update adds only hold buffers at both levels, and its swaps
+to larger masters take their area from the fill, so the total of each level
+is kept.
+
+1.5 Bad inputs
+--------------
+
+Both scripts were run on bad inputs and failed with a non-zero exit. The
+router exits with 1 on the Tcl error of ``scripts/hold_buffers.tcl``. The two
+make cases pass only when their script fails for the stated reason.
+
+.. code-block:: text
+
+   make hold-classes-case      (the top's classes on the slice's final database)
+     Error: hold_buffers.tcl, 197 cannot place hold3836: it reaches a hard block that is not one of wcb_slice
+     CASE OK: the top's hold classes cannot place a buffer of the slice
+   STAGE=5_stitch on the slice (before any hold repair)
+     Error: hold_buffers.tcl, 201 no hold buffers (hold<N>) in .../wcb_slice/pnr/5_stitch.odb
+   an empty file as final.odb
+     [ERROR ORD-0054] odb file .../final.odb is invalid: not an OpenROAD database file
+   make power-classes-case     (line 5 of the slice's table with the total "none")
+     power_breakdown: error: .../power_case/power/instances.tsv:5: a power column is not a number: ...
+     CASE OK: the power classes stop on line 5
+   a table whose header has no total_w
+     power_breakdown: error: .../nototal.tsv: no column total_w in the header
+   the slice's table without its limits, so without the 5 mW per SRAM
+     power_breakdown: error: the classes add up to 21.899 mW, the run reports 46.899 mW
+
+1.6 Not checked
+---------------
+
+The rebuilt layouts were not compared with those of runs 14 to 17. Only the
+power check of the sign-off command ran on them, and none of its other
+checks. The power leaves out glitches, as the command notes, and the SRAM and
+slice figures are estimates. The hold classes name the ends that each buffer
+serves, not the slack that it adds, so it was not measured how many buffers
+each class needs. The rest of ``make check-cases`` was not run.
