@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/setup.tcl
 load_design 7_place
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
@@ -31,6 +32,7 @@ puts "Detached [llength $detached] SRAM clock pins"
 # ------------------------------------------------------------------------------
 
 set_wire_rc -clock -layer $cts(wire_layer)
+run_hook wire_values
 
 # The tree may take SLVT buffers that the repairs may not.
 unset_dont_use [concat $cts(buffers) $cts(root_buffer)]
@@ -41,12 +43,16 @@ clock_tree_synthesis {*}$cts_options
 set_dont_use $cells(dont_use)
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins one level above the nearest ungated leaf
+# SRAM clock buffers
 # ------------------------------------------------------------------------------
 
-# Each SRAM takes the net that feeds the leaf buffer of its nearest registers,
-# so that its clock comes one buffer (about 40 ps) ahead of theirs. Its inputs
-# ask 50 ps of hold, and their setup slack (over 120 ps at SS) pays for it.
+# Each SRAM gets a clock buffer of its own at its clock pin, fed from the
+# lowest tree net from which it leads the SRAM's launching registers by at
+# least cts(sram_lead) at FF. The SRAM inputs ask 50 ps of hold at every
+# corner, and their setup slack at SS pays for the lead, which is about three
+# times as long there. Hung straight on a tree net, the 25 fF clock pin at the
+# end of a long wire arrived 20 to 60 ps after its registers at FF, where the
+# cells of the register tree are fast and the wire is not.
 
 # A leaf is ungated when the way up from its driver meets buffers and
 # inverters only, up to the clock port.
@@ -67,6 +73,49 @@ proc ungated {net} {
     return 0
 }
 
+# Nets from a leaf up to the clock port
+proc tree_path {net} {
+    set path [list $net]
+    while {![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        set upper NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set upper [$iterm getNet] }
+        }
+        if {$upper eq "NULL"} break
+        set net $upper
+        lappend path $net
+    }
+    return $path
+}
+
+# Clock network delays of the worst hold path into each given pin at FF,
+# launch and capture
+proc hold_latencies {pins} {
+    sta::with_output_to_variable text {
+        report_checks -path_delay min -scenes FF -to $pins -group_path_count [llength $pins] \
+            -endpoint_path_count 1 -digits 2
+    }
+    set launch {}
+    set capture {}
+    set side launch
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay} $line -> delay]} {
+            lappend $side $delay
+            set side [expr {$side eq "launch" ? "capture" : "launch"}]
+        }
+    }
+    if {![llength $launch] || [llength $launch] != [llength $capture]} {
+        error "no hold paths at FF into [llength $pins] SRAM pins"
+    }
+    return [list $launch $capture]
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    lindex $values [expr {[llength $values] / 2}]
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -82,9 +131,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+set_propagated_clock [all_clocks]
+set index 0
 foreach entry $detached {
+    set buffer_master [$db findMaster $cts(sram_buffer)]
     lassign $entry iterm old_name
-    lassign [[$iterm getInst] getLocation] sram_x sram_y
+    set sram [$iterm getInst]
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -99,17 +151,49 @@ foreach entry $detached {
         }
     }
     if {$best eq ""} {
-        error "no ungated leaf for [[$iterm getInst] getName]"
+        error "no ungated leaf for [$sram getName]"
     }
-    set driver [$best getFirstOutput]
-    foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![llength [[$input getNet] getBTerms]]} {
-            set best [$input getNet]
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    incr index
+    $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] [expr {$pin_y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    foreach mterm [$buffer_master getMTerms] {
+        switch [$mterm getIoType] {
+            INPUT  { if {[$mterm getSigType] ni {POWER GROUND}} { set buffer_in  [$buffer findITerm [$mterm getName]] } }
+            OUTPUT { set buffer_out [$buffer findITerm [$mterm getName]] }
         }
     }
-    $iterm connect $best
-    puts [format "  %-40s on %-30s %6.1f um away" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    $buffer_out connect $net
+    $iterm connect $net
+
+    set data_pins {}
+    foreach pin [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} { lappend data_pins $pin }
+    }
+
+    # Launch times stay put while the buffer moves up the tree.
+    set choice {}
+    set launch_median {}
+    foreach candidate [tree_path $best] {
+        $buffer_in connect $candidate
+        estimate_parasitics -placement
+        lassign [hold_latencies $data_pins] launch capture
+        if {$launch_median eq ""} { set launch_median [median $launch] }
+        set lead [expr {$launch_median - [median $capture]}]
+        puts [format "  %-40s from %-30s leads by %6.1f ps at FF" [$sram getName] [$candidate getName] $lead]
+        set choice [list $candidate $lead]
+        $buffer_in disconnect
+        if {$lead >= $cts(sram_lead)} break
+    }
+    lassign $choice candidate lead
+    $buffer_in connect $candidate
+    puts [format "%-40s clocked from %-30s %6.1f um away, %6.1f ps ahead at FF" [$sram getName] [$candidate getName] \
+        [expr {$best_distance / double($dbu)}] $lead]
 }
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Trunk rule
@@ -129,38 +213,46 @@ proc is_buffer {master} {
     expr {$inputs == 1 && $outputs == 1 && ![$master isSequential] && ![$master isBlock]}
 }
 
+set trunk_nets {}
+set pending {}
+foreach clock_port $pins(clock) {
+    lappend pending [[$block findBTerm $clock_port] getNet]
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set next {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[is_buffer $master]} {
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+            }
+        } elseif {![$master isBlock] && ![string match $cts(gate) [$master getName]]} {
+            set leaf 1
+        }
+    }
+    if {!$leaf} {
+        lappend trunk_nets [$net getName]
+        lappend pending {*}$next
+    }
+}
+
 if {[info exists cts(ndr)] && [llength $cts(ndr)]} {
     lassign $cts(ndr) rule width spacing
     create_ndr -name $rule -width $width -spacing $spacing
-    set pending {}
-    foreach clock_port $pins(clock) {
-        lappend pending [[$block findBTerm $clock_port] getNet]
+    foreach net $trunk_nets {
+        assign_ndr -ndr $rule -net $net
     }
-    set trunk 0
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set next {}
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[is_buffer $master]} {
-                foreach out [[$iterm getInst] getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
-                }
-            } elseif {![$master isBlock] && ![string match $cts(gate) [$master getName]]} {
-                set leaf 1
-            }
-        }
-        if {!$leaf} {
-            assign_ndr -ndr $rule -net [$net getName]
-            incr trunk
-            lappend pending {*}$next
-        }
-    }
-    puts "Rule $rule on $trunk trunk nets"
+    puts "Rule $rule on [llength $trunk_nets] trunk nets"
 }
+
+# Trunk nets that feed clock gates count as register nets to the router,
+# which then took them on M2 and M3 at twice their estimated delay. They keep
+# to the clock layers.
+run_hook clock_trunk
 
 # ------------------------------------------------------------------------------
 # Results

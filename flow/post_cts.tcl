@@ -63,8 +63,8 @@ puts "Removed $removed buffers without loads"
 
 # Sign-off wants a buffer or inverter between every switching port and the
 # logic. Outputs that still come straight from a register or a gate, such as
-# the ends of the scan chains, and inputs that reach a gate, get a buffer of
-# their own. Clock and case-analysis ports are left alone.
+# the ends of the scan chains, and inputs that reach a gate or a register, get
+# a buffer of their own. Clock and case-analysis ports are left alone.
 set held [list {*}$pins(clock) scan_en]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -80,7 +80,7 @@ foreach bterm [$block getBTerms] {
         set logic 0
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {![single_input $master] && ![$master isSequential]} {
+            if {![single_input $master]} {
                 set logic 1
             }
         }

@@ -116,4 +116,5 @@ proc wire_values {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
     set_dont_use $::cells(dont_use)
+    run_hook wire_values
 }

@@ -19,6 +19,16 @@ set cells(scan) {
 }
 
 # ------------------------------------------------------------------------------
+# Wire estimates
+# ------------------------------------------------------------------------------
+
+# Estimates follow the extraction rules at every stage. With the platform's
+# layer averages, hold at FF priced the SRAM clock wires 11 ps slower than
+# extraction, and global routes read the input ports 16 ps worse than the
+# placement did, and the repairs padded both.
+set wires(rules) 1
+
+# ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 
@@ -93,6 +103,7 @@ set place(timing_driven) 1
 set place(density)       0.62
 set place(slew_margin)   10
 set place(cap_margin)    10
+set place(max_slew)      250
 set place(setup_margin)  0
 
 # ------------------------------------------------------------------------------
@@ -121,16 +132,19 @@ set report(script) slice_report.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Clock wires are estimated on M5, where the tree runs, in place of the
-# platform's average of 51 ohm/um. The SRAM clock pins leave the tree while it
-# is built and join the tree after it, because the tree builder would
-# otherwise balance them on a macro tree of their own. A skew bound of 20 ps
-# keeps the tree from delaying the response registers by 30 ps for slack
-# that the slice does not need, which the top would pay in insertion.
+# Where no extraction rules are read, clock wires are estimated on M5, where
+# the tree runs, in place of the platform's average of 51 ohm/um. The SRAM
+# clock pins leave the tree while it is built, because the tree builder would
+# otherwise balance them on a macro tree of their own, and each gets a clock
+# buffer of its own afterwards. A skew bound of 20 ps keeps the tree from
+# delaying the response registers by 30 ps for slack that the slice does not
+# need, which the top would pay in insertion.
 set cts(wire_layer)  M5
 set cts(buffers)     {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts(root_buffer) BUFx24_ASAP7_75t_SL
 set cts(detach)      {fakeram* clk}
+set cts(sram_buffer) BUFx12_ASAP7_75t_SL
+set cts(sram_lead)   15
 set cts(gate)        ICG*
 set cts(max_skew)    20
 set cts(options)     {}

@@ -21,6 +21,13 @@ set cells(scan) {
 }
 
 # ------------------------------------------------------------------------------
+# Wire estimates
+# ------------------------------------------------------------------------------
+
+# Estimates follow the extraction rules at every stage, as in the slice.
+set wires(rules) 1
+
+# ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 
@@ -160,6 +167,7 @@ set place(timing_driven) 0
 set place(density)       0.55
 set place(slew_margin)   10
 set place(cap_margin)    10
+set place(max_slew)      250
 set place(setup_margin)  0
 
 # ------------------------------------------------------------------------------
@@ -205,6 +213,9 @@ set cts(ndr)         {clock_trunk *2 *2}
 set post_cts(setup_margin) 5
 set post_cts(hold_margin)  3
 set post_cts(hold_buffers) 40
+# Ends that meet the hold margin get no padding beyond it. Without this, one
+# repair on global routes put 5,768 buffers on 18 ends that missed.
+set post_cts(pad_met_ends) 0
 set post_cts(port_buffer)  BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
