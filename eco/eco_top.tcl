@@ -40,9 +40,10 @@ puts "Swapped [dict size $swapped] banned instances"
 # ------------------------------------------------------------------------------
 
 # The buffers from the core_clk port to the trunk's first branch take
-# BUFx12f. The updated capacitance took the latest flat arrival past the
-# 600 ps cap at SS, and of the buffer sizes tried on these stages BUFx12f
-# gave the earliest arrival. The stages are common to every sink of both
+# BUFx12f. On the tree of release 1.0 the updated capacitance took the latest
+# flat arrival past the 600 ps cap at SS, and of the buffer sizes tried on
+# these stages BUFx12f gave the earliest arrival. The placed trunk is built of
+# BUFx12f, so it passes unchanged. The stages are common to every sink of both
 # levels, so the skew stays as it was.
 set root_master BUFx12f_ASAP7_75t_SL
 set root_chain {}

@@ -39,20 +39,26 @@ unset_dont_use [concat $cts(buffers) $cts(root_buffer)]
 set cts_options [list -buf_list $cts(buffers) -root_buf $cts(root_buffer)]
 if {[info exists cts(options)]} { lappend cts_options {*}$cts(options) }
 run_hook clock_tree
-clock_tree_synthesis {*}$cts_options
+if {[info exists cts(trunk_script)]} {
+    source $::env(FLOW_DIR)/$cts(trunk_script)
+} else {
+    clock_tree_synthesis {*}$cts_options
+}
 set_dont_use $cells(dont_use)
 
 # ------------------------------------------------------------------------------
 # SRAM clock buffers
 # ------------------------------------------------------------------------------
 
-# Each SRAM gets a clock buffer of its own at its clock pin, fed from the
-# lowest tree net from which it leads the SRAM's launching registers by at
-# least cts(sram_lead) at FF. The SRAM inputs ask 50 ps of hold at every
-# corner, and their setup slack at SS pays for the lead, which is about three
-# times as long there. Hung straight on a tree net, the 25 fF clock pin at the
-# end of a long wire arrived 20 to 60 ps after its registers at FF, where the
-# cells of the register tree are fast and the wire is not.
+# Each SRAM gets a clock buffer of its own at its clock pin, hung on a tree
+# net above the nearest ungated leaf. The SRAM inputs ask 50 ps of hold at
+# every corner, so the buffer moves up the tree until the SRAM leads its
+# launching registers by cts(sram_lead) at FF. Hung straight on a tree net,
+# the 25 fF clock pin at the end of a long wire arrived up to 30 ps after its
+# registers at FF. The wire slows down less than the cells from FF to SS, so
+# the lead is 55 to 80 ps longer at SS, where the SRAM clock is the earliest
+# sink of the block and sets the skew over both levels. Delay cells ahead of
+# the buffer take the lead at SS down to cts(sram_lead_max).
 
 # A leaf is ungated when the way up from its driver meets buffers and
 # inverters only, up to the clock port.
@@ -89,11 +95,11 @@ proc tree_path {net} {
     return $path
 }
 
-# Clock network delays of the worst hold path into each given pin at FF,
-# launch and capture
-proc hold_latencies {pins} {
+# Clock network delays of the worst path of one kind into each given pin in
+# one scene, launch and capture
+proc path_latencies {pins kind scene} {
     sta::with_output_to_variable text {
-        report_checks -path_delay min -scenes FF -to $pins -group_path_count [llength $pins] \
+        report_checks -path_delay $kind -scenes $scene -to $pins -group_path_count [llength $pins] \
             -endpoint_path_count 1 -digits 2
     }
     set launch {}
@@ -106,7 +112,7 @@ proc hold_latencies {pins} {
         }
     }
     if {![llength $launch] || [llength $launch] != [llength $capture]} {
-        error "no hold paths at FF into [llength $pins] SRAM pins"
+        error "no $kind paths at $scene into [llength $pins] SRAM pins"
     }
     return [list $launch $capture]
 }
@@ -132,9 +138,25 @@ foreach inst [$block getInsts] {
 }
 
 set_propagated_clock [all_clocks]
+
+# Lead of an SRAM over the median of its launching registers, at FF on hold
+# paths and at SS on setup paths, as the skew is read
+proc sram_leads {pins} {
+    global launch_median
+    estimate_parasitics -placement
+    set leads {}
+    foreach scene {FF SS} kind {min max} {
+        lassign [path_latencies $pins $kind $scene] launch capture
+        if {![dict exists $launch_median $scene]} { dict set launch_median $scene [median $launch] }
+        lappend leads [expr {[dict get $launch_median $scene] - [median $capture]}]
+    }
+    return $leads
+}
+
 set index 0
 foreach entry $detached {
     set buffer_master [$db findMaster $cts(sram_buffer)]
+    set delay_master [$db findMaster $cts(sram_delay)]
     lassign $entry iterm old_name
     set sram [$iterm getInst]
     set box [$iterm getBBox]
@@ -157,6 +179,7 @@ foreach entry $detached {
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
     set net [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
+    set number $index
     incr index
     $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] [expr {$pin_y - [$buffer_master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
@@ -175,23 +198,40 @@ foreach entry $detached {
     }
 
     # Launch times stay put while the buffer moves up the tree.
-    set choice {}
     set launch_median {}
+    set choice {}
     foreach candidate [tree_path $best] {
         $buffer_in connect $candidate
-        estimate_parasitics -placement
-        lassign [hold_latencies $data_pins] launch capture
-        if {$launch_median eq ""} { set launch_median [median $launch] }
-        set lead [expr {$launch_median - [median $capture]}]
-        puts [format "  %-40s from %-30s leads by %6.1f ps at FF" [$sram getName] [$candidate getName] $lead]
-        set choice [list $candidate $lead]
+        lassign [sram_leads $data_pins] lead lead_slow
+        puts [format "  %-40s from %-30s leads by %6.1f ps at FF, %6.1f ps at SS" [$sram getName] \
+            [$candidate getName] $lead $lead_slow]
         $buffer_in disconnect
+        set choice [list $candidate $lead $lead_slow]
         if {$lead >= $cts(sram_lead)} break
     }
-    lassign $choice candidate lead
+    lassign $choice candidate lead lead_slow
     $buffer_in connect $candidate
-    puts [format "%-40s clocked from %-30s %6.1f um away, %6.1f ps ahead at FF" [$sram getName] [$candidate getName] \
-        [expr {$best_distance / double($dbu)}] $lead]
+
+    # Delay cells ahead of the buffer take the lead at SS down to its bound.
+    set delays 0
+    while {$lead_slow > $cts(sram_lead_max) && $delays < $cts(sram_delays)} {
+        set delay [odb::dbInst_create $block $delay_master clkdly_sram_${number}_$delays]
+        set delay_net [odb::dbNet_create $block clknet_sram_${number}_$delays]
+        $delay_net setSigType CLOCK
+        $delay setLocation [expr {$pin_x - [$delay_master getWidth] / 2}] [expr {$pin_y - [$delay_master getHeight] / 2}]
+        $delay setPlacementStatus PLACED
+        set feed [$buffer_in getNet]
+        $buffer_in disconnect
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delay_net
+        $buffer_in connect $delay_net
+        incr delays
+        lassign [sram_leads $data_pins] lead lead_slow
+        puts [format "  %-40s with %d delay cells leads by %6.1f ps at FF, %6.1f ps at SS" [$sram getName] \
+            $delays $lead $lead_slow]
+    }
+    puts [format "%-40s clocked from %-30s %6.1f um away, %d delay cells, %6.1f ps ahead at FF, %6.1f at SS" \
+        [$sram getName] [$candidate getName] [expr {$best_distance / double($dbu)}] $delays $lead $lead_slow]
 }
 detailed_placement
 

@@ -139,12 +139,20 @@ set report(script) slice_report.tcl
 # buffer of its own afterwards. A skew bound of 20 ps keeps the tree from
 # delaying the response registers by 30 ps for slack that the slice does not
 # need, which the top would pay in insertion.
+# Each SRAM leads its registers by up to 15 ps at FF, to spare hold buffers on
+# its inputs, and by at most 75 ps at SS, where it is the earliest sink of the
+# block. An SRAM 104 ps ahead at SS took the flat skew to 99.4 ps before the
+# update and 104.1 ps after it. A BUFx2 delay cell takes about 10 ps of lead
+# at FF and 16 ps at SS.
 set cts(wire_layer)  M5
 set cts(buffers)     {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts(root_buffer) BUFx24_ASAP7_75t_SL
 set cts(detach)      {fakeram* clk}
 set cts(sram_buffer) BUFx12_ASAP7_75t_SL
-set cts(sram_lead)   15
+set cts(sram_lead)     15
+set cts(sram_lead_max) 75
+set cts(sram_delay)    BUFx2_ASAP7_75t_L
+set cts(sram_delays)   4
 set cts(gate)        ICG*
 set cts(max_skew)    20
 set cts(options)     {}

@@ -192,19 +192,28 @@ set report(script) top_report.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The trunk starts at the core_clk pin near the southwest corner and feeds the
-# eight slice clock pins, in the middle of each pin edge, and the spine flops.
-# The tree builder balances the slices by the insertion that their timing
-# views state. The farthest slice pin lies about 900 um of wire from the
-# clock pin, so the trunk takes BUFx16f and BUFx24 cells as well. Trunk nets
-# get double width and spacing, and only M6 and M7 (route(clock_layers)).
+# A placed trunk (cts(trunk_script)) runs from the core_clk pin near the
+# southwest corner along the margin below the south row, and branches as a
+# balanced tree of BUFx12f cells to one tap for each column of slices on the
+# spine, with a repeater every 300 um. The tree builder builds and balances
+# the tree below the taps, to the slice clock pins and the spine flops, by the
+# insertion that the slices' timing views state. Trunk nets keep to M6 and
+# M7 (route(clock_layers)) at 0.12 um spacing, almost four times the
+# minimum, to keep coupling off them. On the same slices, double width and
+# spacing made the latest flat arrival 39 ps later (554.2 against 515.2 ps).
+# Left to the tree builder, the path from the pin to the farthest slice took
+# 348 ps of the latest arrival, and the update's capacitance took it to
+# 594.6 ps.
 set cts(wire_layer)  M7
 set cts(buffers)     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts(root_buffer) BUFx24_ASAP7_75t_SL
 set cts(detach)      {}
 set cts(gate)        ICG*
 set cts(max_skew)    40
-set cts(ndr)         {clock_trunk *2 *2}
+set cts(ndr)         {clock_trunk *1 {M6 0.12 M7 0.12}}
+set cts(trunk_script) top_trunk.tcl
+set cts(trunk_cell)   BUFx12f_ASAP7_75t_SL
+set cts(trunk_step)   300
 
 # ------------------------------------------------------------------------------
 # Timing repair after the tree
@@ -227,7 +236,8 @@ set route(clock_layers)     M6-M7
 set route(adjustment)       0.25
 set route(layer_adjustment) {}
 # Hold on extracted wires keeps a wider margin, because sign-off read the
-# slice inputs' hold up to 4 ps worse than the router's own extraction.
+# slice inputs' hold up to 4 ps worse than the router's own extraction, and
+# the top's input ports up to 4.6 ps worse on the placed trunk.
 # Sign-off read the long spine paths from slice to merge register 25 to 32 ps
 # worse than the router did, through their twenty-odd repeaters, so setup
 # keeps 45 ps in hand.
