@@ -212,14 +212,14 @@ signoff-top_eco: $(TOP_ECO)/gds.done $(SLICE_ECO)/handoff.done
 SIGNOFF_BUILDS += eco-slice eco-top
 SIGNOFF_RUNS   += signoff-slice_eco signoff-top_eco
 SIGNOFF_CHECKS += check-banned check-kept-slice check-kept-top check-flat-timing-eco check-insertion-eco check-scan-eco \
-                  check-slvt-eco check-reset-x-eco
+                  check-slvt-eco check-reset-x-eco check-recovery
 SIGNOFF_LEVELS += wcb_slice_eco wcb_top_eco
 
 # make signoff-update runs the update's parts alone, on pre-update levels
 # that are already built and signed off.
 UPDATE_PARTS := eco-slice eco-top signoff-slice_eco signoff-top_eco \
                 check-banned check-kept-slice check-kept-top check-flat-timing-eco check-insertion-eco check-scan-eco \
-                check-slvt-eco check-reset-x-eco
+                check-slvt-eco check-reset-x-eco check-recovery
 signoff-update:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/update.txt

@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk  Reset, SLVT, scan, flat timing and class checks
+# checks.mk  Reset, SLVT, scan, flat timing, class and release checks
 # ==============================================================================
 
 ifndef SIM
@@ -150,9 +150,10 @@ check-flat-timing check-insertion check-flat-timing-case check-flat-spef-case ch
 check-flat-timing:
 	$(FLAT_RUN) --check timing --modes $(FLAT_MODES) --work $(FLAT_DIR)/timing
 
-# Limits of the specification, section 8.1, over the core_clk registers and
-# SRAMs of both levels
-INSERTION_LIMIT_PS ?= 600
+# Over the core_clk registers and SRAMs of both levels. The skew is the
+# specification's limit (section 8.1), and the latest arrival is held 40 ps
+# under its 600 ps, as release 1.1's margin for a rebuilt or updated top.
+INSERTION_LIMIT_PS ?= 560
 SKEW_LIMIT_PS      ?= 100
 
 check-insertion:
@@ -210,6 +211,36 @@ power-classes-top-eco:
 	$(call power_classes,wcb_top_eco,$(POWER_TOP_ECO)) --block wcb_slice=$(POWER_SLICE_ECO)/report.json \
 	    --lef $(POWER_ECO_LEFS) $(CHECK_SLICE_ECO)/handoff/wcb_slice.lef
 power-classes: power-classes-slice power-classes-top power-classes-slice-eco power-classes-top-eco
+
+# ------------------------------------------------------------------------------
+# Release 1.1 targets
+# ------------------------------------------------------------------------------
+
+# The project's own tightening for release 1.1. Release 1.0 had 61,745 hold
+# buffers in the updated block and a narrowest slice port window of +5.0 ps.
+RECOVERY_HOLD_LIMIT           ?= 30870
+RECOVERY_WINDOW_LIMIT_PS      ?= 5.0
+RECOVERY_DIR                  ?= $(CHECKS_DIR)/recovery
+RECOVERY_SLICE_HOLD            = $(HOLD_DIR)/wcb_slice_eco/final_hold_buffers.txt
+RECOVERY_TOP_HOLD              = $(HOLD_DIR)/wcb_top_eco/final_hold_buffers.txt
+RECOVERY_SLICE_PARASITICS     ?= $(CHECK_SIGNOFF)/wcb_slice/parasitics
+RECOVERY_SLICE_ECO_PARASITICS ?= $(CHECK_SIGNOFF)/wcb_slice_eco/parasitics
+
+# The port windows are timed by the router on the level's final database with
+# the sign-off command's SS extraction, one session a level on 4 threads.
+# $(1) hold table of the updated slice, $(2) work folder
+recovery_run = python3 scripts/check_recovery.py --pnr-run "$(PNR_RUN)" --script scripts/port_window.tcl \
+               --slice-hold $(1) $(CHECK_SLICE_ECO)/pnr/final.odb \
+               --top-hold $(RECOVERY_TOP_HOLD) $(CHECK_TOP_ECO)/pnr/final.odb \
+               --copies 8 --hold-limit $(RECOVERY_HOLD_LIMIT) \
+               --window wcb_slice $(CHECK_SLICE)/pnr/final.odb $(RECOVERY_SLICE_PARASITICS) $(PLATFORM_DIR) \
+               --window wcb_slice_eco $(CHECK_SLICE_ECO)/pnr/final.odb $(RECOVERY_SLICE_ECO_PARASITICS) $(CHECK_BUILD)/kit \
+               --window-limit $(RECOVERY_WINDOW_LIMIT_PS) --corner SS --work $(2)
+
+check-recovery check-recovery-case: THREADS = 4
+
+check-recovery: hold-classes-slice-eco hold-classes-top-eco
+	$(call recovery_run,$(RECOVERY_SLICE_HOLD),$(RECOVERY_DIR))
 
 # ------------------------------------------------------------------------------
 # Bad inputs
@@ -383,11 +414,35 @@ power-classes-case:
 		cat $(CHECKS_DIR)/power_case/check.log; echo "CASE WRONG: the power classes failed for another reason"; exit 1; \
 	fi
 
+# A copy of the updated slice's table with 4,000 more port input buffers,
+# which alone puts the block over the limit
+RECOVERY_CASE_DIR = $(CHECKS_DIR)/recovery_case
+
+check-recovery-case: hold-classes-slice-eco hold-classes-top-eco
+	@rm -rf $(RECOVERY_CASE_DIR)
+	@mkdir -p $(RECOVERY_CASE_DIR)
+	@python3 tests/cases/hold_table_raised.py --table $(RECOVERY_SLICE_HOLD) --class "port inputs" --add 4000 \
+		--out $(RECOVERY_CASE_DIR)/final_hold_buffers.txt > $(RECOVERY_CASE_DIR)/case.log
+	@cat $(RECOVERY_CASE_DIR)/case.log
+	@total=$$(sed -n 's/^TOTAL //p' $(RECOVERY_CASE_DIR)/case.log); \
+	if $(call recovery_run,$(RECOVERY_CASE_DIR)/final_hold_buffers.txt,$(RECOVERY_CASE_DIR)) \
+			> $(RECOVERY_CASE_DIR)/check.log 2>&1; then \
+		cat $(RECOVERY_CASE_DIR)/check.log; echo "CASE WRONG: the recovery check passed"; exit 1; \
+	elif [ -n "$$total" ] && grep -Eq "^fault: hold: block hold buffers [0-9,]+ over [0-9,]+ \(8 x $$total \+ " \
+			$(RECOVERY_CASE_DIR)/check.log; then \
+		grep -E '^(  total|Block|fault|RECOVERY)' $(RECOVERY_CASE_DIR)/check.log; \
+		echo "CASE OK: the recovery check fails the raised hold table over the limit"; \
+	else \
+		cat $(RECOVERY_CASE_DIR)/check.log; echo "CASE WRONG: the recovery check failed for another reason"; exit 1; \
+	fi
+
 check-cases: check-reset-x-case check-reset-x-routed-case check-slvt-case check-scan-case check-scan-top-case \
-             check-flat-timing-case check-flat-spef-case check-insertion-case hold-classes-case power-classes-case
+             check-flat-timing-case check-flat-spef-case check-insertion-case hold-classes-case power-classes-case \
+             check-recovery-case
 
 .PHONY: check-reset-x check-reset-x-gates check-reset-x-routed check-reset-x-routed-case check-slvt check-scan check-scan-slice check-scan-top \
         check-flat-timing check-insertion check-reset-x-case check-slvt-case check-scan-case \
         check-scan-top-case check-flat-timing-case check-flat-spef-case check-insertion-case check-cases \
         hold-classes hold-classes-slice hold-classes-top hold-classes-slice-eco hold-classes-top-eco hold-classes-case \
-        power-classes power-classes-slice power-classes-top power-classes-slice-eco power-classes-top-eco power-classes-case
+        power-classes power-classes-slice power-classes-top power-classes-slice-eco power-classes-top-eco power-classes-case \
+        check-recovery check-recovery-case
