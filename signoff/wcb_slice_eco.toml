@@ -61,6 +61,18 @@ figure = "macro_area_um2"
 min = 7628
 max = 7629
 
+# Release 1.1 recovery: standard cell area and power below those of release
+# 1.0 (8,945.2 um2 and 7.979 mW for the slice, 9,185.0 um2 and 23.416 mW for
+# the top), and eight slices with the top at most 78,324 um2.
+[[goal]]
+figure = "cell_area_um2"
+max = 8750
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 7.97
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
