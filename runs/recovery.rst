@@ -267,3 +267,182 @@ checks. The power leaves out glitches, as the command notes, and the SRAM and
 slice figures are estimates. The hold classes name the ends that each buffer
 serves, not the slack that it adds, so it was not measured how many buffers
 each class needs. The rest of ``make check-cases`` was not run.
+
+2. Causes and changes
+=====================
+
+The flow was changed class by class, each change with the cause below, and
+judged on builds of both levels from the RTL through the update. The builds
+are named in section 4, with their figures.
+
+2.1 SRAM clock arrival
+----------------------
+
+The tree builder clocks the SRAMs on a macro tree of its own unless their
+clock pins leave the tree while it is built. Release 1.0 detached them and
+hung each pin straight on the nearest leaf net afterwards. Measured by
+``scripts/probes/sram_clock_lead.tcl`` on the release 1.0 rebuild of section
+1.1 with the router's extraction, each SRAM was clocked 4 to 30 ps after the
+median of its launching registers at FF, because the 25 fF pin at the end of
+a long wire is slow where the cells of the register tree are fast. Its 50 ps
+of hold at every corner then needed the 3,226 buffers of section 1.2. At SS
+the same pins were clocked 25 to 71 ps ahead of their registers, since the
+cells slow down by about 1.8 times from FF to SS and the wire does not.
+
+Each SRAM now gets a clock buffer (``BUFx12_ASAP7_75t_SL``) at its clock pin.
+The buffer is tried on each tree net from the nearest ungated leaf up to the
+root, with the placement estimate, and stays on the first net from which the
+SRAM leads the median of its launching registers by 15 ps at FF on hold
+paths. The lead is then read at SS on setup paths, and ``BUFx2`` delay cells
+go ahead of the buffer until it is at most 75 ps. Each takes about 10 ps of
+the lead at FF and 16 ps at SS.
+
+The bound at SS was added after build B (section 4). That build took the
+first net with a lead of 5 ps at FF and no bound at SS. One SRAM of each
+slice (``u_combine.g_bank[0].u_lo``) was then clocked 103.6 ps ahead of its
+registers at SS, and set the flat skew over both levels at 99.4 ps before
+the update and 104.1 ps after it, over the 100 ps limit. A bound of 60 ps
+was tried at the tree stage of build C and put 1,997 buffers on the SRAM
+inputs, since most SRAMs then lagged their registers at FF, so the bound
+is 75 ps.
+
+2.2 Wire estimates
+------------------
+
+The tree's hold repair and the repairs on global routes ran on the
+platform's average layer values. Against the extraction,
+``scripts/probes/estimate_error.tcl`` and ``estimate_error.py`` read the
+placement estimate's hold slack at FF on the release 1.0 slice as follows
+(median of estimated minus extracted slack, in ps).
+
+==================  =================  ==================
+Ends                Layer averages     Extraction rules
+==================  =================  ==================
+SRAM inputs         -10.8              -2.5
+Port inputs         +6.2               +4.7
+==================  =================  ==================
+
+The global-route estimate read the port inputs 16 ps worse than the
+placement estimate on layer averages, and within 3 ps of it on the rules.
+Both levels now estimate wires from the extraction rules at every stage
+(``wires(rules)``), so that the repairs see the delays that extraction will.
+
+2.3 Trunk nets of the clock gates
+---------------------------------
+
+Tree nets that drive no register directly form the trunk, and keep to the
+clock layers. One trunk net of the slice (``clknet_leaf_5_core_clk``) fed five
+clock gates and no register, so the router counted it as a register net and
+took it on M2 and M3. Its delay rose from 25.3 ps estimated to 51.0 ps
+routed, and the repair on global routes then added 1,809 hold buffers behind
+it. Held to the clock layers, the same repair added 41.
+
+2.4 Port inputs and the scan enable
+-----------------------------------
+
+The slice's port inputs keep the hold budget of the slice's constraints, so
+their padding is the budget's own. Release 1.0 padded them a second time on
+global routes, which read them 16 ps worse than the tree did (section 2.2).
+With the estimates from the rules, the repair on global routes adds few
+buffers, and the port inputs of the slice hold about 1,140 buffers where
+they held 2,354. Every input that reaches a register now gets a port buffer,
+as sign-off asks of every switching port, and the ``scan_en`` tree, which
+case analysis holds in both modes so that no later repair times it, is built
+to 250 ps where the limit is 320.
+
+2.5 Top classes
+---------------
+
+At the top, one repair on global routes put 5,768 hold buffers on 18 ends
+that missed, because the repair pads every end near a violating one. Ends
+that meet the margin now get no padding beyond it
+(``post_cts(pad_met_ends)``). The estimates from the rules also took the
+top's repeaters down, since the spine's long wires were priced on layer
+averages that overstate M6 and M7.
+
+3. Clock trunk of the top
+=========================
+
+In release 1.0 the tree builder buffered ``core_clk`` from the port to the
+eight slice pins and the top's registers as one tree. Its trunk took default
+width wires at minimum spacing, the update's capacitance took the latest flat
+arrival to 594.6 ps, and the ECO met the 600 ps cap only by resizing the five
+root buffers.
+
+The top's trunk is now placed by ``flow/top_trunk.tcl`` ahead of the tree
+builder. It runs from the ``core_clk`` pin along the free margin below the
+south row of slices, and branches as a balanced binary tree to one tap for
+each column of slices, on the spine midway between the column's two clock
+pins. Each branch point drives both halves through one ``BUFx12f`` each, so
+both halves see the same cells and wire, and repeaters stand every 300 um.
+Every sink of ``core_clk`` moves to the tap of the nearest column. The trunk's
+cells and nets are held, and the tree builder builds and balances the tree
+below the taps. The trunk nets take a rule of 0.12 um spacing on M6 and M7
+and keep to those layers. The ECO's resizing of the root chain leaves them
+as they are, since they are already ``BUFx12f``.
+
+4. Builds
+=========
+
+Each build ran the flow from the RTL through the update into a scratch
+folder on 6 threads, and its levels were then judged by the sign-off
+command's ``parasitics``, ``slack`` and ``electrical`` checks (and
+``power`` where named), each level into a folder of its own, and by
+``make check-insertion`` and ``check-insertion-eco`` on that extraction.
+The folders were not kept. The builds differ as follows.
+
+=====  =====================================================================
+Build  Flow
+=====  =====================================================================
+A      Commit 387d1d2: SRAM clock buffers on the first net with a 15 ps lead
+       at FF, estimates from the rules, trunk nets of the clock gates on the
+       clock layers, no padding of met ends, the release 1.0 tree at the top
+B      A with a 5 ps lead at FF, the placed trunk with 0.12 um spacing, and
+       a hold margin of 12 ps on extracted wires at the top
+C      B's slice with the bound of 60 ps at SS (slice only)
+D      The bound of 75 ps at SS, the trunk at double width and spacing, and
+       the top's margin of 8 ps
+E      D with the trunk at 0.12 um spacing (commit e402143)
+=====  =====================================================================
+
+The hold buffers and standard cell area of each level, from the router's
+final databases, are given below. The block counts eight updated slices
+and the updated top.
+
+================  ===============  ==============  ==============  ==============  ==============
+Figure            Release 1.0      A               B               D               E
+================  ===============  ==============  ==============  ==============  ==============
+Slice hold        5,856 / 5,879    1,312 / 1,333   2,477 / 2,569   2,833 / 2,904   2,833 / 2,904
+Top hold          13,409 / 14,713  4,495 / 4,581   7,804 / 8,004   4,882           5,019 / 5,376
+Block hold        61,745           15,245          28,556                          28,608
+Slice area, um2   8,471 / 8,945    8,002 / 8,466   8,102 / 8,585   8,134 / 8,618   8,134 / 8,618
+Top area, um2     8,408 / 9,185    6,972 / 7,559   7,633 / 8,240   7,100           7,232 / 7,778
+Block area, um2   80,746           75,285          76,917                          76,718
+================  ===============  ==============  ==============  ==============  ==============
+
+Pairs are before / after the update. Build C's slice held 3,331 hold
+buffers, 1,997 of them on the SRAM inputs, in 8,165 um2.
+
+The sign-off figures of each build, on the sign-off extraction, are given
+below (setup / hold slack in ps, flat latest ``core_clk`` arrival and
+spread at SS in ps).
+
+================  ===============  ==============  ===============  ===============  ==============
+Figure            Release 1.0      A               B                D                E
+================  ===============  ==============  ===============  ===============  ==============
+Slice             +5.0 / +6.8      +20.9 / +7.1    +27.6 / +7.1     +14.4 / +6.6     as D
+Slice, updated    +7.2 / +7.5      +34.6 / +7.2    +29.2 / +6.0                      see 5
+Top               +47.5 / +8.4     +59.8 / +1.2    +86.8 / +6.3     +78.0 / -1.0     +78.4 / +6.2
+Top, updated      +29.0 / +10.0    +40.8 / +0.7    +50.8 / +6.5                      see 5
+Insertion         580.5 / 49.8     572.1 / 97.6    533.6 / 99.4     554.2 / 84.3     515.2 / 64.4
+Insertion, upd.   594.6 / 55.1                     566.1 / 104.1                     552.6 / 75.1
+================  ===============  ==============  ===============  ===============  ==============
+
+Build A took the hold buffers of release 1.0 to a quarter, but its SRAMs
+led their registers by 77 to 106 ps at SS and its flat spread was 97.6 ps,
+and its top held hold by 0.7 ps after the update. Build B's top margin of 12
+ps added about 2,900 hold buffers, and the bound at SS of build D took the
+spread down to 84.3 ps. Build D's top missed hold by 1.0 ps on the path
+from ``ing_data[410]`` to ``u_ingress.skid_data[410]``, where its own repair
+had read +8.0 ps, and its double-width trunk came 39 ps later than build E's
+on the same slices. Build E met every figure of the table.
