@@ -260,3 +260,40 @@ DR-27  The four-state reset simulation ran on the      minor     It also runs on
        the routed netlists or after the update.                  out there (stitched chains, read in shift     ``hrsp_valid`` driver cut).
                                                                  mode only).
 =====  ==============================================  ========  ============================================  ==================================
+
+6. Release 1.0 findings
+=======================
+
+The review of release 1.0 raised the findings below. They have the same
+form as section 2, and the record "Release 1.1 recovery" gives their
+breakdowns, causes and builds.
+
+=====  ==============================================  ========  ============================================  ==================================
+ID     Failing case                                    Severity  Fix, or reason for none                       Covered by
+=====  ==============================================  ========  ============================================  ==================================
+DR-28  The top held 13,409 hold buffers (14,713 after  minor     Sorted by class (recovery record, section     ``make hold-classes``;
+       the update), 13% of its cell area, never                  1.2). Met ends get no padding and estimates   ``make check-recovery`` (block
+       sorted by cause.                                          follow the extraction rules, and the top's    total at most 30,870), run 18.
+                                                                 scan hops and internal paths fell from
+                                                                 10,890 to 2,418 buffers.
+DR-29  Each slice held 3,226 hold buffers on its SRAM  minor     Each SRAM gets a clock buffer on the first    SRAM clock lead probe on build E
+       inputs. The SRAM clocks arrived 4 to 30 ps                tree net from which it leads by 15 ps at FF,  (recovery record, section 2.1),
+       after their registers at FF, and hold repair              with delay cells that bound its lead at SS    1,450 buffers on SRAM inputs.
+       ran on an estimate that priced the SRAM clock             to 75 ps. Repairs estimate wires from the
+       wires at twice their routed delay.                        extraction rules.
+DR-30  Each slice held 2,354 hold buffers on its port  minor     Hold is repaired on the rules' estimates,     ``make check-recovery`` (windows
+       inputs, and the padding left setup windows of             which agree with the tree stage within 3 ps,  wider than +5.0 ps), run 18.
+       +5.0 ps (``scan_in[1]``) and +6.0 ps                      so global routes no longer pad the inputs
+       (``in_data[241]``) at SS.                                 again.
+DR-31  ``core_clk`` insertion was 594.6 ps after the   serious   A placed, balanced trunk of BUFx12f from the  ``make check-insertion`` and
+       update against 600 ps, resting on resized root            ``core_clk`` pin to one tap a column, on M6   ``check-insertion-eco`` at 560 ps,
+       buffers, and a rebuild of the top had moved it            and M7 at 0.12 um spacing (Specification,     run 18.
+       by up to 40 ps.                                           section 8.1).
+DR-32  Power and area were never broken down by        minor     Breakdown from the sign-off power files       ``make power-classes``; recovery
+       class.                                                    (recovery record, sections 1.3 and 1.4).      record, section 5.
+                                                                 Standard cell power and area are goals of
+                                                                 the updated levels' sign-off.
+DR-33  The top's ``drc`` checks 639 of its 3,192       minor     Two further seeds of the updated top's        Recovery record, section 5.
+       windows in a run.                                         ``drc`` at release 1.1, each into its own
+                                                                 folder, with the windows they covered.
+=====  ==============================================  ========  ============================================  ==================================

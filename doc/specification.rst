@@ -594,21 +594,32 @@ margins and a 74.25 um spine.
 8.1 Core clock
 --------------
 
-``core_clk`` enters at the southwest corner. A trunk on M6 and M7 with a
-non-default rule runs north to the spine and east along it, about 1 mm to the
-east end. It feeds the eight slice clock pins, at the middle of each slice's
-pin edge, and the spine flops. The spine flops are balanced against the
-insertion inside the slices, so that the ``core_clk`` registers of both levels
-see about the same arrival. The insertion budget is split as below.
+``core_clk`` enters at the southwest corner. A placed trunk of ``BUFx12f``
+cells runs from the pin along the margin below the south row of slices and
+branches as a balanced tree to one tap for each column of slices, on the
+spine midway between the column's two slice clock pins, with a repeater
+every 300 um. Its nets keep to M6 and M7 at 0.12 um spacing. Below the taps
+the tree builder feeds the eight slice clock pins, at the middle of each
+slice's pin edge, and the spine flops, which it balances against the
+insertion inside the slices, so that the ``core_clk`` registers of both
+levels see about the same arrival. In each slice every SRAM has a clock
+buffer of its own, hung so that the SRAM leads its launching registers by
+up to 15 ps at FF and 75 ps at SS when the tree is built. The insertion
+budget is split as below.
 
 =====================================================  ==========
 Segment                                                Budget
 =====================================================  ==========
-Top trunk, clock pin to slice clock pins               350 ps
+Top trunk and tree, clock pin to slice clock pins      350 ps
 Slice tree, clock pin to registers and SRAMs           220 ps
 Total                                                  570 ps
 Insertion limit                                        600 ps
 =====================================================  ==========
+
+In release 1.1 the latest flat arrival is 515.2 ps at SS before the update
+and 552.6 ps after it, on the sign-off extraction (run 18). The slice's own
+tree takes up to 257.6 ps of it at SS on the router's extraction, 38 ps over
+its share, and the top's part is shorter than its share by more than that.
 
 Skew is at most 100 ps over all ``core_clk`` registers of both levels, and is
 measured flat across the hierarchy. The insertion limit balances the block
@@ -713,8 +724,11 @@ Level and run          Synthesis  Placed    Routed    After update  Limits
 ``wcb_slice``, run 14  35,233     37,920    44,539    44,562        52,000
 ``wcb_top``, run 12    26,453     38,074    62,555    65,485        34,000
 ``wcb_top``, run 14    26,245     38,065    64,361    65,665        34,000
+``wcb_slice``, run 18  35,233     37,809    41,750    41,821        52,000
+``wcb_top``, run 18    26,195     37,561    51,527    51,907        34,000
 Block, run 12          308,365    342,274   488,835   500,693
 Block, run 14          308,109    341,425   420,673   422,161
+Block, run 18          308,059    340,033   385,527   386,475
 =====================  =========  ========  ========  ============  ======
 
 The block row counts eight slices and the top's own cells. The counts after
@@ -725,7 +739,10 @@ the update's sign-off runs judge (same record, section 7), counted in each
 ECO's final summary. Run 13 rebuilt the slice alone, and
 its build folder was not kept, so only its routed count is recorded (record
 of run 13, section 6); run 14 built the same slice again from a clean
-checkout, with the same layout, and the top on it (record of run 14). The limits files hold 52,000 and 34,000 cells, twice
+checkout, with the same layout, and the top on it (record of run 14). Run 18
+is the clean-checkout release of release 1.1 (record "Release 1.1
+recovery"), whose top is synthesized against its own slice's timing views.
+The limits files hold 52,000 and 34,000 cells, twice
 the first estimates, and sign-off judges the synthesized netlist against
 them.
 
@@ -763,9 +780,17 @@ and hold buffers are the largest share at both levels. In the slice of run 12 th
 hops between clock leaves (8,548), the SRAM inputs (3,430) and the port
 inputs (2,638). Run 13 orders each scan chain by clock leaf and takes the
 port budgets of section 3.3, which leaves 5,856 hold buffers and 44,539
-cells (record of run 13, sections 2 and 6). The top's hold buffers have not
-been sorted by cause. The top's repeaters drive the spine's long buses, and
-18,904 of its 19,243 stand in the spine.
+cells (record of run 13, sections 2 and 6). The top's repeaters drive the
+spine's long buses, and 18,904 of its 19,243 stand in the spine.
+
+Release 1.1 (run 18) sorts the hold buffers of both levels by class, and
+takes them from 5,856 to 2,833 in the slice and from 13,409 to 5,019 at
+the top, 2,904 and 5,376 after the update (record "Release 1.1 recovery",
+sections 2 to 4). In the slice 1,450 serve the SRAM inputs, whose clock
+leads its registers by no more than 75 ps at SS, and 1,221 the port inputs.
+At the top 2,580 serve the port inputs, 1,833 the scan hops and 585 the
+internal paths. Estimates from the extraction rules also took the top's
+repeaters and port buffers from 24,081 to 19,898 cells.
 
 The update swaps cells one for one, so it adds only what its repair needs.
 On run 12 that was 1,116 hold buffers and 6 tie cells in the slice, and
