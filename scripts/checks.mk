@@ -186,6 +186,19 @@ hold-classes-top-eco:
 	$(call hold_classes,wcb_top,$(CHECK_TOP_ECO),$(CHECK_BUILD)/kit)
 hold-classes: hold-classes-slice hold-classes-top hold-classes-slice-eco hold-classes-top-eco
 
+# Hold of the top's data inputs, as the post-tree repair saw it (the
+# placement estimate after that repair) and on the routed extraction, with
+# the hold buffers of each port's worst path and those that could go.
+HOLD_PORTS_TOP ?= ^(ing_valid|ing_hdr|ing_data|hrsp_ready|fput_credit|fcmp_valid|fcmp_data)
+HOLD_KEEP_PS   ?= 3
+hold_ports = env DESIGN=wcb_top RESULTS_DIR=$(abspath $(CHECK_TOP))/pnr REPORTS_DIR=$(abspath $(HOLD_DIR))/ports \
+             BLOCK_VIEWS=$(abspath $(CHECK_SLICE))/handoff STAGE=$(1) PARASITICS=$(2) \
+             HOLD_PORTS='$(HOLD_PORTS_TOP)' HOLD_KEEP=$(HOLD_KEEP_PS) $(PNR_RUN) scripts/hold_ports.tcl
+hold-ports-top: THREADS = 4
+hold-ports-top:
+	$(call hold_ports,9_post_cts,placement)
+	$(call hold_ports,final,extracted)
+
 # Power and area by cell class from the power table of each level's sign-off
 # run. The top's slices draw the power of the slice's own run.
 POWER_SLICE     ?= $(CHECK_SIGNOFF)/wcb_slice
@@ -397,6 +410,19 @@ hold-classes-case:
 		cat $(HOLD_DIR)/case/check.log; echo "CASE WRONG: the hold classes failed for another reason"; exit 1; \
 	fi
 
+# The top's port hold with a port pattern that matches no port
+hold-ports-case: THREADS = 4
+hold-ports-case:
+	@mkdir -p $(HOLD_DIR)/case
+	@if $(MAKE) --no-print-directory hold-ports-top HOLD_PORTS_TOP='^no_such_port' > $(HOLD_DIR)/case/ports.log 2>&1; then \
+		cat $(HOLD_DIR)/case/ports.log; echo "CASE WRONG: the port hold report passed"; exit 1; \
+	elif grep -Eq 'no input port matches \^no_such_port' $(HOLD_DIR)/case/ports.log; then \
+		grep -E '^Error' $(HOLD_DIR)/case/ports.log; \
+		echo "CASE OK: the port hold report fails where no port matches"; \
+	else \
+		cat $(HOLD_DIR)/case/ports.log; echo "CASE WRONG: the port hold report failed for another reason"; exit 1; \
+	fi
+
 # The slice's power table with one total that is not a number
 power-classes-case:
 	@mkdir -p $(CHECKS_DIR)/power_case/power
@@ -437,12 +463,12 @@ check-recovery-case: hold-classes-slice-eco hold-classes-top-eco
 	fi
 
 check-cases: check-reset-x-case check-reset-x-routed-case check-slvt-case check-scan-case check-scan-top-case \
-             check-flat-timing-case check-flat-spef-case check-insertion-case hold-classes-case power-classes-case \
-             check-recovery-case
+             check-flat-timing-case check-flat-spef-case check-insertion-case hold-classes-case hold-ports-case \
+             power-classes-case check-recovery-case
 
 .PHONY: check-reset-x check-reset-x-gates check-reset-x-routed check-reset-x-routed-case check-slvt check-scan check-scan-slice check-scan-top \
         check-flat-timing check-insertion check-reset-x-case check-slvt-case check-scan-case \
         check-scan-top-case check-flat-timing-case check-flat-spef-case check-insertion-case check-cases \
         hold-classes hold-classes-slice hold-classes-top hold-classes-slice-eco hold-classes-top-eco hold-classes-case \
-        power-classes power-classes-slice power-classes-top power-classes-slice-eco power-classes-top-eco power-classes-case \
+        hold-ports-top hold-ports-case power-classes power-classes-slice power-classes-top power-classes-slice-eco power-classes-top-eco power-classes-case \
         check-recovery check-recovery-case
