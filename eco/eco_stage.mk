@@ -187,7 +187,7 @@ $(eval $(call kept_case,sram_turned,wcb_slice,$(SLICE)/pnr/final.def,$(SLICE_ECO
 $(eval $(call kept_case,pin_layer,wcb_slice,$(SLICE)/pnr/final.def,$(SLICE_ECO)/pnr/final.def,fakeram*,pin-layer,pins))
 $(eval $(call kept_case,slice_shifted,wcb_top,$(TOP)/pnr/final.def,$(TOP_ECO)/pnr/final.def,wcb_slice,macro-shift,macros))
 
-check-eco-cases: check-banned-case check-kept-case-sram_turned check-kept-case-pin_layer check-kept-case-slice_shifted
+check-eco-cases: drc-windows-case check-banned-case check-kept-case-sram_turned check-kept-case-pin_layer check-kept-case-slice_shifted
 check-cases: check-eco-cases
 
 # ------------------------------------------------------------------------------
@@ -205,6 +205,46 @@ signoff-top_eco: $(TOP_ECO)/gds.done $(SLICE_ECO)/handoff.done
 	@mkdir -p build/signoff
 	signoff run signoff/wcb_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/wcb_top_eco.log 2>&1; \
 	    status=$$?; tail -3 build/signoff/wcb_top_eco.log; exit $$status
+
+# Two further draws of the updated top's DRC windows, each into its own
+# folder, and the windows that they and the whole sign-off run checked
+# together. One run checks a sample of the top's windows (its drc note), and
+# --seed draws another sample. The seeds' runs are --only drc, so each one
+# ends SIGNOFF PARTIAL; the target passes only where the drc check passed.
+DRC_SEEDS     ?= 2 3
+DRC_SEED_JOBS ?= 4
+DRC_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+DRC_RUNS      ?= build/signoff/wcb_top_eco/drc $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
+
+drc-seeds: $(TOP_ECO)/gds.done $(SLICE_ECO)/handoff.done
+	@mkdir -p build/signoff
+	@for seed in $(DRC_SEEDS); do \
+		signoff run signoff/wcb_top_eco.toml --only drc --seed $$seed --out build/signoff/drc_seed$$seed \
+		    -j $(DRC_SEED_JOBS) > build/signoff/drc_seed$$seed.log 2>&1 & \
+	done; wait; failed=0; \
+	for seed in $(DRC_SEEDS); do \
+		line=$$(grep -E '^(PASS|FAIL|N/A) +drc ' build/signoff/drc_seed$$seed.log | tail -1); \
+		echo "seed $$seed: $${line:-no drc line in build/signoff/drc_seed$$seed.log}"; \
+		case "$$line" in PASS*) ;; *) failed=1 ;; esac; \
+	done; exit $$failed
+
+drc-windows:
+	$(DRC_PYTHON) scripts/drc_windows.py --report build/signoff/wcb_top_eco/report.json $(DRC_RUNS)
+
+# A folder with no windows
+drc-windows-case:
+	@mkdir -p $(CHECKS_DIR)/drc_case/empty
+	@echo '{"checks": {"drc": {"notes": ["the deck ran on 1 of the die'"'"'s 10 windows"]}}}' > $(CHECKS_DIR)/drc_case/report.json
+	@if $(DRC_PYTHON) scripts/drc_windows.py --report $(CHECKS_DIR)/drc_case/report.json \
+	        $(CHECKS_DIR)/drc_case/empty > $(CHECKS_DIR)/drc_case/check.log 2>&1; then \
+		cat $(CHECKS_DIR)/drc_case/check.log; echo "CASE WRONG: the window count passed"; exit 1; \
+	elif grep -q 'no window\*.gds in' $(CHECKS_DIR)/drc_case/check.log; then \
+		cat $(CHECKS_DIR)/drc_case/check.log; echo "CASE OK: the window count fails on a folder without windows"; \
+	else \
+		cat $(CHECKS_DIR)/drc_case/check.log; echo "CASE WRONG: the window count failed for another reason"; exit 1; \
+	fi
+
+.PHONY: drc-seeds drc-windows drc-windows-case
 
 # make signoff runs the update after the pre-update levels: the ECO builds
 # after the pre-update builds, the updated levels' whole sign-off after the
