@@ -31,13 +31,12 @@ Southwest   NIC clock tile                ``core_clk``
 ==========  ============================  ==========================================
 
 The figures in these notes come from the layouts that the run table in
-``runs/`` lists. Run 14 is the signed-off database of both levels before the
-kit update, built from a clean checkout. Runs 15 and 16 are the whole
-sign-off of both levels after the update, the kit ECO applied to run 14's
-layouts (record "Kit update by ECO on the run-12 and run-14 layouts",
-sections 7 to 9). Run 12 is an earlier build of both levels and the ECO
-trial the update on it; some figures still come from them. Each table names
-the layout of each figure.
+``runs/`` lists. Run 18 is release 1.1: the signed-off databases of both
+levels before and after the kit update, built from a clean checkout of
+commit 9ca6003 with the update applied by the same ECO (record "Release 1.1
+(run 18)"). Runs 14 to 17 are release 1.0 and run 12 an earlier build; the
+figures that still come from them say so. Each table names the layout of
+each figure.
 
 2. Hand-off views
 =================
@@ -80,8 +79,9 @@ slower (section 3.2), and the sign-off figures in these notes come from it.
 
 The functional SDC is written by the router from the repository's
 constraints once the clock tree is built. Its clocks are propagated, and
-each port delay is referred to the clock pin of one register that arrives
-at the mean arrival of the port registers (``-reference_pin``). It holds no
+each port delay is referred to the clock pin of the register whose arrival
+is nearest the mean arrival of the level's registers over all corners
+(``-reference_pin``). It holds no
 driving cells, because they were taken out for the timing models. The
 shift SDC is written in the same way, in a session of its own at SS, from
 the repository's shift constraints with their drivers, so its port delays
@@ -99,7 +99,7 @@ view written with several corners loaded can carry the slow corner's
 clock-to-output delays in its fast view and hide hold misses at the next
 level. The make targets check every clock-to-output table of the three
 views for the order SS, TT, FF (``scripts/check_view_corners.py``); on the
-views of run 14 the FF delays are 0.63 (slice) and 0.67 (top) of the SS
+views of run 18 the FF delays are 0.65 (slice) and 0.68 (top) of the SS
 delays at the median.
 
 2.2 Folders and make targets
@@ -155,26 +155,31 @@ The block's ``core_clk`` tree reaches every register and SRAM clock pin of
 both levels from the ``core_clk`` pin. The chip's clock tree must balance the
 link controller's and the fabric port's registers with the block's port
 registers, because the port budgets of section 6 count from the mean clock
-arrival at the port registers. An unbalanced tree takes time from the
+arrival at the top's registers. An unbalanced tree takes time from the
 neighbour's budget or from the block's. The insertion that the block
-presents is given below, measured flat over both levels with the sign-off
-extraction where it is marked so, and with the router's extraction
-otherwise.
+presents is given below, measured flat over both levels on the sign-off
+extraction, for release 1.1 (run 18) and release 1.0 (runs 14 to 16), each
+before / after the update.
 
-===========================================  ==========  ===========  ========  ======================
-Figure                                       Before      After        Limit     Source
-===========================================  ==========  ===========  ========  ======================
-Latest register, SS, sign-off extraction     580.5 ps    594.6 ps     600 ps    run 14; runs 15, 16
-Spread, SS, sign-off extraction              49.8 ps     55.1 ps      100 ps    run 14; runs 15, 16
-Latest register, FF, sign-off extraction     419.5 ps    427.5 ps               run 14; runs 15, 16
-Mean port register arrival, top alone, SS    558.7 ps    569.9 ps               run 14; run 16
-Port register skew, SS                       8.8 ps      9.7 ps       50 ps     run 14; run 16
-===========================================  ==========  ===========  ========  ======================
+====================================  =============  =============  ======
+Figure                                Release 1.1    Release 1.0    Limit
+====================================  =============  =============  ======
+Latest register, SS                   515.2 / 552.6  580.5 / 594.6  600 ps
+Spread, SS                            64.4 / 75.1    49.8 / 55.1    100 ps
+Latest register, FF                   390.4 / 420.8  419.5 / 427.5
+Mean register arrival, top alone, SS  501.1 / 534.4  558.7 / 569.9
+Port register skew, SS                11.2 / 10.1    8.8 / 9.7      50 ps
+====================================  =============  =============  ======
 
-The latest register is ``u_slice4/u_rsp.rsp_valid_q`` before the update and
-``u_slice7/u_rsp.rsp_valid_q`` after it. The insertion has moved by up to
-40 ps from one build of the top to the next, which is more than the margin
-that it keeps after the update (section 9).
+In release 1.1 the latest register is a counter of ``u_regs`` at the top
+(``u_regs.g_slice[3].g_counter[5]``) before and after the update, and the
+earliest sink is an SRAM clock pin in a slice. A placed trunk carries
+``core_clk`` from the pin to one tap for each column of slices
+(Specification, section 8.1), and the eight slices' arrivals lie within 7 ps
+of each other before the update. The project's own check holds the latest
+arrival to 560 ps, 40 ps under the limit, so that a rebuilt top keeps room;
+release 1.0's tree had moved by up to 40 ps from one build of the top to
+the next.
 
 ``reg_clk`` has no insertion limit. Its port budgets count from its arrival
 at the register port's flops.
@@ -267,10 +272,10 @@ below.
 ============================  ===========  ======================
 Figure                        Power        Source
 ============================  ===========  ======================
-Block                         396.8 mW     run 14 sign-off
-Block, after the update       400.8 mW     run 16 sign-off
-One slice                     46.9 mW      run 14 sign-off
-One slice, after the update   47.2 mW      run 15 sign-off
+Block                         394.2 mW     run 18 sign-off
+Block, after the update       397.9 mW     run 18 sign-off
+One slice                     46.7 mW      run 18 sign-off
+One slice, after the update   47.0 mW      run 18 sign-off
 ============================  ===========  ======================
 
 5. Scan
@@ -281,7 +286,7 @@ The block has 16 scan chains, each between ``scan_in[i]`` and
 14 hold the ``core_clk`` flops, each a run of top flops and whole slice
 chains, and chain 15 holds the 64 ``reg_clk`` flops of the register port. No
 chain crosses a clock domain. Shift runs at 100 MHz on both clocks with
-``scan_en`` at 1. The chain lengths of run 14, the same as run 12's, are
+``scan_en`` at 1. The chain lengths of run 18, the same as those of runs 12 and 14, are
 given below in flops, and the ECO keeps every scan connection.
 
 =====  ======  ==========  =====  ======  ==========
@@ -299,8 +304,8 @@ Chain  Clock   Flops       Chain  Clock   Flops
 
 The chains hold 121,975 flops in all. The longest takes 10,620 shift cycles,
 or 106.2 us at 100 MHz, for each load. Every chain shifted its pattern after
-exactly its length in the project's scan shift simulation of runs 12 and 14
-and of the ECOs on both.
+exactly its length in the project's scan shift simulation of runs 12, 14
+and 18 and of the ECOs on them.
 
 In the functional mode each ``scan_out[i]`` shows the last flop of its
 chain, which need not have a reset, so it can stay unknown after reset until
@@ -315,8 +320,9 @@ judged edge.
 ===============
 
 Each port budget is the part of the cycle that the block leaves to its
-neighbour, counted from the mean ``core_clk`` arrival at the block's port
-registers. An input delay is the latest (maximum) or earliest (minimum)
+neighbour, counted from the mean ``core_clk`` arrival at the top's
+registers, and the register nearest that mean is the reference pin of every
+budget. An input delay is the latest (maximum) or earliest (minimum)
 arrival at the block's pin, and an output delay is the time that the
 neighbour needs after the pin. The register port and ``scan_in[15]`` and
 ``scan_out[15]`` count from the mean ``reg_clk`` arrival. The budgets are
@@ -344,8 +350,8 @@ Every input is assumed to be driven no weaker than ``BUFx4_ASAP7_75t_L``, and
 every output to drive at most 10 fF. The resets are asynchronous, so only
 their wire to the first synchronizer stage is bounded, to 1000 ps, and hold
 does not apply to them. The block meets every budget at SS and FF in both
-modes in its sign-off of run 14 (setup +47.5 ps and hold +8.4 ps at worst)
-and after the update in run 16 (+29.0 ps and +10.0 ps).
+modes in its sign-off of run 18 (setup +78.4 ps and hold +6.2 ps at worst)
+and after the update (+50.9 ps and +6.4 ps).
 
 7. Integration rules
 ====================
@@ -487,58 +493,53 @@ Test control             Holds ``scan_en`` at 0 in functional mode and shifts at
 9. Misses and thin margins
 ==========================
 
-Both levels are signed off before the update (run 14, ``runs/closure.rst``)
-and after it (runs 15 and 16, the ECO on run 14's layouts, record of the
-kit ECO, sections 8 and 9). The items that integration should know are
-listed below with their figures.
+Run 18 (record "Release 1.1 (run 18)") signs off both levels before the
+update and the slice after it; the updated top met every check of its
+sign-off but one goal of the project's own configuration, so release 1.0
+stays the signed-off release. The items that integration should know are
+listed below with run 18's figures, before / after the update.
 
-==================================  =============================  ========================  ===========
-Item                                Layout                         Figure                    Limit
-==================================  =============================  ========================  ===========
-``core_clk`` insertion, latest, SS  run 14, sign-off extraction    580.5 ps                  600 ps
-``core_clk`` insertion, latest, SS  run 12, sign-off extraction    573.3 ps                  600 ps
-``core_clk`` insertion, latest, SS  ECO trial, router extraction   582.2 ps                  600 ps
-``core_clk`` insertion, latest, SS  ECO on run 14, sign-off ext.   594.6 ps                  600 ps
-``core_clk`` skew, SS               run 14, sign-off extraction    49.8 ps                   100 ps
-Slice worst setup, SS (scan_in)     run 14 slice sign-off          +5.0 ps                   0
-Snoop to host response              run 14 sign-off bench          9 cycles                  9 cycles
-Longest top scan chain              run 14                         10,620 flops, 106.2 us
-Shortest top scan chain             run 14                         64 flops
-Static IR drop, top                 run 14 sign-off                1.71% VDD, 1.63% VSS      2%
-Static IR drop, top                 run 16 sign-off (update)       1.81% VDD, 1.73% VSS      2%
-Static IR drop, slice               run 14 sign-off                0.35%                     1%
-Static IR drop, slice               run 15 sign-off (update)       0.35% VDD, 0.37% VSS      1%
-Setup and hold, top                 run 14 sign-off                +47.5 ps, +8.4 ps         0
-Setup and hold, top                 run 16 sign-off (update)       +29.0 ps, +10.0 ps        0
-Setup and hold, slice               run 14 sign-off                +5.0 ps, +6.8 ps          0
-Setup and hold, slice               run 15 sign-off (update)       +7.2 ps, +7.5 ps          0
-Flat setup and hold, both levels    run 14, sign-off extraction    +39.1 ps, +6.8 ps         0
-Flat setup and hold, both levels    runs 15, 16, sign-off ext.     +35.1 ps, +7.5 ps         0
-SRAM timing views                   every run                      typical only              SS and FF
-==================================  =============================  ========================  ===========
+==================================  ===========================  =========================================  ================
+Item                                Source                       Figure                                     Limit
+==================================  ===========================  =========================================  ================
+``core_clk`` insertion, latest, SS  run 18, sign-off extraction  515.2 / 552.6 ps                           600 ps
+``core_clk`` skew, SS               run 18, sign-off extraction  64.4 / 75.1 ps                             100 ps
+Narrowest slice port setup window   run 18, sign-off extraction  +10.1 / +8.9 ps                            0
+Snoop to host response              run 18 sign-off bench        9 cycles                                   9 cycles
+Longest top scan chain              run 18                       10,620 flops, 106.2 us
+Static IR drop, top                 run 18 sign-off              1.71 / 1.77% VDD, 1.66 / 1.75% VSS         2%
+Static IR drop, slice               run 18 sign-off              0.41 / 0.37% VDD, 0.44 / 0.48% VSS         1%
+Setup and hold, top                 run 18 sign-off              +78.4, +6.2 / +50.9, +6.4 ps               0
+Setup and hold, slice               run 18 sign-off              +14.4, +6.6 / +25.0, +7.3 ps               0
+Flat setup and hold, both levels    run 18, sign-off extraction  +77.3, +6.3 / +50.5, +6.4 ps               0
+Sign-off of ``wcb_top_eco``         run 18                       ``SIGNOFF FAIL`` (goal ``cells_removed``)  ``SIGNOFF PASS``
+SRAM timing views                   every run                    typical only                               SS and FF
+==================================  ===========================  =========================================  ================
 
-The ``core_clk`` insertion keeps 19.5 ps under its limit before the update.
-After the update the ECO on run 14's layouts read 605.8 ps on the sign-off
-extraction, and 594.6 ps once it also resized the five buffers of the clock
-root chain, 5.4 ps under the limit (record of the kit ECO, section 7). One
-build of the top has also moved the insertion by up to 40 ps, so a rebuilt
-top must be measured again before its views are integrated.
+The ``core_clk`` insertion keeps 47.4 ps under its limit after the update,
+where release 1.0 kept 5.4 ps. A placed trunk of ``BUFx12f`` carries
+the clock from the pin to one tap for each column of slices, on M6 and M7
+at 0.12 um spacing (Specification, section 8.1), and the project's own check
+holds the latest arrival to 560 ps, so that a rebuilt top keeps room. The
+slice's own tree takes up to 257.6 ps of the insertion at SS on the
+router's extraction, 38 ps over its 220 ps share, and the top's part is
+shorter than its share by more than that. A rebuilt top must still be
+measured again before its views are integrated.
 
-The slice's ingress message inputs (``in_hdr``, ``in_data``) keep the
-narrowest setup window of either level, because their hold delay at FF
-costs setup at SS. The window lies inside the block and needs nothing of
-the chip, but a rebuilt top must keep the slice's port budgets
-(Specification, section 3.3) for it to hold.
+The slice's ingress message inputs (``in_hdr``, ``in_data``) and
+``scan_in`` keep the narrowest setup windows of either level, because
+their hold delay at FF costs setup at SS. The window lies inside the block
+and needs nothing of the chip, but a rebuilt top must keep the slice's port
+budgets (Specification, section 3.3) for it to hold.
 
 A ``SNOOP`` that is forwarded to the host, or that finds its line neither
 owned nor in the block, is answered within the Specification's bound of 9
 cycles, with no cycle to spare when it misses its response slot.
 
-The top's static IR drop and DRC, which failed in run 12, pass in run 14 on
-the grid that adds M7 and M8 straps over the slices and caps the spine's
-supply stacks (``runs/top_ir.rst``). The update changes no supply wire; its
-higher power (400.8 mW against 396.8 mW) raises the top's drop to 1.81%,
-and DRC passes at both levels after it (runs 15 and 16).
+The top's inputs carry about 2,580 hold buffers, of which about 810 pad
+their ends beyond the margin that the hold repair aims at (record "Release
+1.1 recovery", section 5.1). They cost area and power, not timing, and a
+later release may take them out.
 
 The SRAMs have typical-only timing models, so every timing figure that passes
 through an SRAM, and the Liberty views that contain them, are estimates.

@@ -625,7 +625,7 @@ Skew is at most 100 ps over all ``core_clk`` registers of both levels, and is
 measured flat across the hierarchy. The insertion limit balances the block
 with the link controller and the fabric port, whose registers are clocked
 from the same tile. Port budgets count from the mean clock arrival at the
-port registers.
+top's registers.
 
 8.2 Register clock and shift
 ----------------------------

@@ -446,3 +446,173 @@ spread down to 84.3 ps. Build D's top missed hold by 1.0 ps on the path
 from ``ing_data[410]`` to ``u_ingress.skid_data[410]``, where its own repair
 had read +8.0 ps, and its double-width trunk came 39 ps later than build E's
 on the same slices. Build E met every figure of the table.
+
+5. Release 1.1
+==============
+
+Release 1.1 is build E's flow, run once from a clean checkout by
+``make signoff`` (run 18, record "Release 1.1 (run 18)"). Its four layouts
+are byte for byte those of build E.
+
+5.1 Hold buffers by class
+-------------------------
+
+The hold buffers of run 18's layouts, sorted by ``make hold-classes`` as in
+section 1.2 on build E's databases (the same layouts), are given below with
+release 1.0's, before / after the update.
+
+====================  ===============  ===============  ===============  ===============
+Class                 Slice, 1.0       Slice, 1.1       Top, 1.0         Top, 1.1
+====================  ===============  ===============  ===============  ===============
+Scan                  263 / 286        144 / 154        4,907 / 5,151    1,833 / 1,854
+SRAM or slice pins    3,226 / 3,226    1,450 / 1,450    0 / 0            0 / 0
+Port inputs           2,354 / 2,354    1,221 / 1,267    1,598 / 1,748    2,580 / 2,580
+Port outputs          0 / 0            11 / 25          921 / 1,244      21 / 354
+Internal functional   13 / 13          7 / 8            5,983 / 6,570    585 / 588
+Total                 5,856 / 5,879    2,833 / 2,904    13,409 / 14,713  5,019 / 5,376
+====================  ===============  ===============  ===============  ===============
+
+The block after the update holds 8 x 2,904 + 5,376 = 28,608 hold buffers,
+against 61,745 in release 1.0 and the target of 30,870. The classes that
+remain are these:
+
+* SRAM inputs (11,600 in the block). The SRAMs ask 50 ps of hold at every
+  corner from a typical-only view, and their clocks lead their registers
+  by -5 to +12 ps at FF, since a longer lead at FF would take the lead at
+  SS, and with it the flat skew, over its bound (section 2.1).
+* Slice port inputs (10,136). The slice's hold budgets at its inputs
+  (Specification, section 3.3) are met by padding inside the slice.
+* Top port inputs (2,580), 982 more than in release 1.0. The port budgets
+  count from the register whose clock arrival is nearest the mean of the
+  top's registers. The port registers lie within 9 ps of that mean at FF
+  (run 18's sign-off, midway between early and late arrival), but hold
+  sets the capture register's late arrival against the reference's early
+  one, and with the 5% derates of the constraints on about 365 ps of
+  insertion these lie 50 to 60 ps apart at FF. An input with a minimum
+  budget of 0 ps therefore needs that much delay, and the hold time and
+  the 10 ps uncertainty besides. ``make hold-ports-top`` on build
+  E's top (the same layout as run 18's) reads the worst hold path of each
+  of the 612 data inputs as the post-tree repair left it (placement
+  estimate) and on the routed extraction. The 608 padded inputs hold
+  +16.7 to +36.4 ps at FF on the estimate that the repair worked on,
+  median +24.3 ps, where it aims at 3 ps, and +16.5 to +32.7 ps (median
+  +24.9 ps) routed; at SS they hold +54 ps or more. About 810 of the 2,855
+  buffers on their worst paths could go with every scene still at 3 ps or
+  more: the repair pads these ends by one or two buffers more than its own
+  estimate asks. A probe that ran the post-tree stage again from build E's
+  tree showed the repair putting 2,858 buffers on these inputs in its
+  first pass, in one step ("Flow Tools", section 4); why that pass
+  overshoots was not found. The class is open for the next release
+  (section 6), where a pass that takes out the buffers beyond the margin
+  at every scene would stand after the repair.
+* Scan hops (3,086), between registers on different clock leaves.
+
+The update adds 71 buffers to each slice and 357 to the top, 333 of these
+on the top's output ports.
+
+5.2 Power and area by class
+---------------------------
+
+The power of each class at TT on the workload, in mW, sorted by
+``make power-classes`` as in section 1.3 from the power files of run 18's
+sign-off runs, is given below with release 1.0's.
+
+Release 1.0's figures (section 1.3) are given in brackets. Figures marked
+(e) rest on the SRAMs' typical-only model and the added 5 mW per SRAM.
+
+=====================  =============  =============  ===============  ===============
+Class                  wcb_slice      wcb_slice_eco  wcb_top          wcb_top_eco
+=====================  =============  =============  ===============  ===============
+Registers              3.980 (3.996)  4.035 (4.050)  8.202 (8.332)    8.390 (8.525)
+Clock tree             2.529 (2.577)  2.574 (2.624)  3.780 (4.436)    3.833 (4.506)
+Hold buffers           0.177 (0.356)  0.230 (0.419)  0.377 (1.033)    0.531 (1.366)
+Repeaters and buffers  0.268 (0.195)  0.307 (0.211)  6.241 (6.628)    7.058 (7.585)
+Other logic            0.595 (0.588)  0.674 (0.675)  1.700 (1.209)    1.935 (1.434)
+Standard cells         7.549 (7.712)  7.821 (7.979)  20.299 (21.637)  21.748 (23.416)
+SRAM macros            39.187 (e)     39.197 (e)
+Slices, 8 copies                                     373.889 (e)      376.138 (e)
+Total                  46.736 (e)     47.017 (e)     394.188 (e)      397.885 (e)
+=====================  =============  =============  ===============  ===============
+
+The block's standard cells after the update draw 8 x 7.821 + 21.748 =
+84.3 mW, against 87.2 mW in release 1.0. The hold buffers draw 0.19 mW
+less in each updated slice and 0.84 mW less at the updated top. The top's
+clock tree class draws 0.67 mW less, while the twelve ``trunk_*`` buffers
+of the placed trunk, which the class names leave in other logic, draw
+0.29 mW (0.32 mW after the update), from the same power files; the rest
+of the rise in the top's other logic was not sorted further. The slice's
+five SRAM clock buffers (``clkbuf_sram_*``, in the clock tree) draw
+0.10 mW and its six delay cells (``clkdly_sram_*``) 0.01 mW. Its repeaters
+and buffers hold 3,332 cells against 2,809 in release 1.0 and draw
+0.07 mW more; which of them the estimates from the extraction rules added
+was not sorted.
+
+The standard cell area of each class, in um2, is given below.
+
+Release 1.0's figures (section 1.4) are given in brackets.
+
+=====================  =================  =================  =================  =================
+Class                  wcb_slice          wcb_slice_eco      wcb_top            wcb_top_eco
+=====================  =================  =================  =================  =================
+Registers              5,164.3 (5,169.1)  5,368.7 (5,370.3)  3,205.3 (3,208.5)  3,312.3 (3,327.1)
+Clock tree             184.7 (262.7)      185.2 (263.6)      112.6 (125.9)      112.6 (125.6)
+Hold buffers           234.3 (516.4)      272.1 (559.1)      403.8 (1,119.5)    491.1 (1,365.2)
+Repeaters and buffers  280.8 (247.5)      297.8 (255.6)      1,852.9 (2,293.9)  2,028.2 (2,509.7)
+Other logic            2,270.3 (2,274.9)  2,494.1 (2,496.5)  1,659.0 (1,659.7)  1,835.0 (1,857.4)
+Standard cells         8,134.4 (8,470.6)  8,617.9 (8,945.2)  7,233.7 (8,407.6)  7,779.3 (9,185.0)
+=====================  =================  =================  =================  =================
+
+The cell count of each class is given below.
+
+=====================  =========  =============  =======  ===========
+Class                  wcb_slice  wcb_slice_eco  wcb_top  wcb_top_eco
+=====================  =========  =============  =======  ===========
+Registers              14,159     14,159         8,703    8,703
+Clock tree             699        699            477      477
+Hold buffers           2,833      2,904          5,019    5,376
+Repeaters and buffers  3,332      3,332          19,898   19,921
+Other logic            20,729     20,735         17,470   17,471
+Standard cells         41,752     41,829         51,567   51,948
+=====================  =========  =============  =======  ===========
+
+The block's standard cell area after the update is 8 x 8,617.9 + 7,779.3
+= 76,722 um2, against 80,746 um2 in release 1.0 and the target of 78,324
+um2. The sign-off configurations of the updated levels hold these as goals
+(``cell_area_um2`` at most 8,750 and 8,300 um2, standard cell power at most
+7.97 and 23.40 mW), and run 18 met them at the slice and the top.
+
+5.3 Targets
+-----------
+
+The targets of release 1.1 against their release 1.0 figures are given in
+record "Release 1.1 (run 18)", section 4, and in the README.
+
+6. Not checked and open
+=======================
+
+The items below are open after release 1.1, or were not checked.
+
+* The whole sign-off of ``wcb_top_eco`` in run 18 ends SIGNOFF FAIL on one
+  goal of the project's configuration, ``cells_removed`` 1 where at most 0
+  is allowed (record "Release 1.1 (run 18)", section 5). Release 1.1 is
+  therefore not signed off, and release 1.0 stays the signed-off release.
+
+* Top port-input hold buffers (2,580 before the update). Section 5.1 traces
+  them: about 810 pad ends beyond the margin that the repair aims at. No
+  pass takes them out in this release.
+* SRAM input hold buffers (1,450 in each slice). The SRAMs ask 50 ps of hold
+  at every corner from their typical-only view, and the SRAM clock lead at
+  FF is bounded by its lead at SS and by the flat skew (section 2.1). With
+  SS and FF views of the SRAMs the padding could be measured again.
+* The slice's own tree takes up to 257.6 ps at SS on the router's
+  extraction, 38 ps over its 220 ps share of the insertion budget
+  (Specification, section 8.1). The total insertion keeps under the
+  project's 560 ps, because the top's part is shorter than its share.
+* The breakdown of hold buffers by class names the ends that each buffer
+  serves; only the top's port inputs (``make hold-ports-top``) were measured
+  for the slack that their buffers add.
+* The top's DRC covers a share of its windows in each run; the windows of
+  the release run and of two further seeds are given in record "Release 1.1
+  (run 18)", section 5.
+* Builds A to D were judged by ``--only`` runs of the sign-off command and
+  the own checks named in section 4, not by a whole sign-off.

@@ -37,4 +37,16 @@ Run  Level       Stage reached    WNS     TNS    Hold    Overflow  DRC    Area  
 17   wcb_top     release          +47.5   0      +8.4    717       0      8,408   b3fb82a
 17   wcb_slice   release, update  +7.2    0      +7.5    n/a       0      8,945   b3fb82a
 17   wcb_top     release, update  +29.0   0      +10.0   n/a       0      9,185   b3fb82a
+18   wcb_slice   release          +14.4   0      +6.6    4         0      8,134   9ca6003
+18   wcb_top     release          +78.4   0      +6.2    275       0      7,234   9ca6003
+18   wcb_slice   release, update  +25.0   0      +7.3    n/a       0      8,618   9ca6003
+18   wcb_top     release, update  +50.9   0      +6.4    n/a       0      7,779   9ca6003
 ===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======
+
+Run 18 is release 1.1, ``make signoff`` from a clean checkout (record
+"Release 1.1 (run 18)"). Its ``wcb_top`` and ``wcb_slice`` rows are
+signed off before the update and ``wcb_slice_eco`` after it; the sign-off
+of ``wcb_top_eco`` failed one goal of the project's configuration
+(``cells_removed``), every other check passing. The builds A to E that led
+to it were judged by partial sign-off runs and are recorded in the record
+"Release 1.1 recovery", section 4, not in this table.
