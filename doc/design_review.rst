@@ -293,7 +293,7 @@ DR-32  Power and area were never broken down by        minor     Breakdown from 
        class.                                                    (recovery record, sections 1.3 and 1.4).      record, section 5.
                                                                  Standard cell power and area are goals of
                                                                  the updated levels' sign-off.
-DR-33  The top's ``drc`` checks 639 of its 3,192       minor     Two further seeds of the updated top's        Recovery record, section 5.
-       windows in a run.                                         ``drc`` at release 1.1, each into its own
-                                                                 folder, with the windows they covered.
+DR-33  The top's ``drc`` checks 639 of its 3,192       minor     Two further seeds of the updated top's        ``make drc-seeds`` and
+       windows in a run.                                         ``drc`` at release 1.1, each into its own     ``drc-windows``; record "Release
+                                                                 folder, with the windows they covered.        1.1 (run 18)", section 5.2.
 =====  ==============================================  ========  ============================================  ==================================

@@ -611,8 +611,8 @@ The items below are open after release 1.1, or were not checked.
 * The breakdown of hold buffers by class names the ends that each buffer
   serves; only the top's port inputs (``make hold-ports-top``) were measured
   for the slack that their buffers add.
-* The top's DRC covers a share of its windows in each run; the windows of
-  the release run and of two further seeds are given in record "Release 1.1
-  (run 18)", section 5.
+* The top's DRC covers a share of its windows in each run: the release run
+  and two further seeds checked 1,270 of the updated top's 3,192 windows,
+  all clean (record "Release 1.1 (run 18)", section 5.2).
 * Builds A to D were judged by ``--only`` runs of the sign-off command and
   the own checks named in section 4, not by a whole sign-off.

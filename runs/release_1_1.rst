@@ -161,6 +161,23 @@ comparison against the pre-update layout passed every item it keeps
 figures ``cells_added`` 381, ``cells_removed`` 1, ``cells_resized``
 30,995 and ``cells_moved`` 10,853. Release 1.0's ECO read 0 there.
 
+The goals of ``wcb_top_eco`` in its ``report.json``:
+
+.. code-block:: text
+
+   bench_ingress_permille pass 1000 (at least 999)
+   bench_put_beats_permille pass 1000 (at least 999)
+   bench_snoop_latency_cycles pass 9 (at most 9)
+   die_area_um2/min pass 3.1612e+05 (at least 3.1612e+05)
+   die_area_um2/max pass 3.1612e+05 (at most 3.1612e+05)
+   cells_removed fail 1 (at most 0)
+   core_area_um2/min pass 3.1351e+05 (at least 3.1351e+05)
+   core_area_um2/max pass 3.1351e+05 (at most 3.1351e+05)
+   macro_area_um2/min pass 2.1738e+05 (at least 2.1738e+05)
+   macro_area_um2/max pass 2.1738e+05 (at most 2.1738e+05)
+   cell_area_um2 pass 7779.3 (at most 8300)
+   cell_power_mw pass 21.748 (at most 23.4)
+
 What was looked at, and what it showed:
 
 * The ECO's own figures (``build/wcb_top_eco/logs/0_eco.log``) count 381
@@ -196,13 +213,30 @@ command is wrong. ``wcb_top_eco`` is not signed off by run 18, and release
 5.2 DRC windows of the updated top
 ----------------------------------
 
-Run 18's DRC of the updated top checked 639 of its 3,192 windows (20.0%,
-``make drc-windows``), with no violation. Two further draws, ``--seed 2``
-and ``--seed 3``, run the top's DRC after the update, each into its own
-folder, with the commands of ``make drc-seeds`` (4 jobs each, at the
-lowest priority beside run 18) on the workspace's build of the same
-layouts (``pnr/final.def`` compared). They had not ended when this
-section was written; it is updated when they end.
+Run 18's DRC of the updated top checked 639 of its 3,192 windows, with no
+violation. Two further draws, ``--seed 2`` and ``--seed 3``, ran the top's
+DRC after the update, each into its own folder, with the commands of
+``make drc-seeds`` (4 jobs each, at the lowest priority beside run 18), on
+the workspace's build of the same layouts (``pnr/final.def`` compared for
+all four levels). Each ran the 258 rules of the deck on 639 windows, and
+each passed ``drc`` with no violation (``SIGNOFF PARTIAL``, the other checks
+left out by ``--only``); their ``drc`` took 17,586 and 17,572 s, beside run
+18 and then a continuous-integration run. The
+windows that they checked, told apart by ``make drc-windows``, are given
+below.
+
+.. code-block:: text
+
+   run 18, wcb_top_eco: 639 windows, union 639 (20.0% of 3192)
+   --seed 2:            639 windows, 354 not in run 18, union 993 (31.1% of 3192)
+   --seed 3:            639 windows, 277 not in the runs above, union 1270 (39.8% of 3192)
+   DRC WINDOWS 1270 of 3192 checked in 3 runs
+
+The three runs checked 1,270 of the updated top's 3,192 windows, 39.8% of
+the die, and found no violation. The draws overlap more than independent
+draws of a fifth of the windows would (285 of seed 2's windows were
+checked in run 18 too), so the sample does not look uniform over the die;
+1,922 windows were checked in none of the three runs.
 
 5.3 Other items
 ---------------
