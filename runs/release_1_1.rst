@@ -190,9 +190,9 @@ What was looked at, and what it showed:
   logic cells grow by exactly the 381 new names. The same holds for the
   Verilog netlists written beside them.
 * Among the new cells is one tie cell, ``u_slice1_32067``, which the
-  ECO's repair added to drive ``u_slice1/slice_id[1]`` ("Tie cells held too
-  many pins or too much wire: added 1"); the slice's ECO added six tie
-  cells and reads 0 removed.
+  ECO's repair added to drive ``u_slice1/slice_id[1]``, splitting a tie
+  net that held too many pins; the slice's ECO added six tie cells and
+  reads 0 removed.
 * A run of the frozen check alone with ``netlist`` kept as well (a
   configuration outside the repository) listed 20,780 changed cells, none
   of them removed.
