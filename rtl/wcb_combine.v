@@ -55,6 +55,8 @@ module wcb_combine #(
 
     genvar  g;
 
+    wire [NG-1:0] one_group = {{(NG-1){1'b0}}, 1'b1};
+
     // ------------------------------------------------------------------------
     // Group table
     // ------------------------------------------------------------------------
@@ -64,8 +66,13 @@ module wcb_combine #(
     reg  [3:0]    tag_valid [0:NG-1];
     reg  [7:0]    age       [0:NG-1];
     reg  [NG-1:0] force_q;
+    reg  [NG-1:0] joinable;
     wire [37:0]   block     [0:NG-1];
     wire [63:0]   tags      [0:NG-1];
+
+    // Only a group opened while combining is on takes further lines. Groups
+    // opened with COMBINE_EN low drain at once, even if it rises before they
+    // have closed, so that a line never matches two open groups of a block.
 
     // Combining stage: the line taken from the input stage waits here, with
     // its data already in a bank's pending register, until it joins or opens
@@ -89,7 +96,7 @@ module wcb_combine #(
         for (i = 0; i < NG; i = i + 1) begin
             is_free[i] = (state[i] == ST_FREE);
             is_open[i] = (state[i] == ST_OPEN);
-            hit[i]     = cfg_combine_en & is_open[i] & (block[i] == stage_addr[39:2]);
+            hit[i]     = cfg_combine_en & is_open[i] & joinable[i] & (block[i] == stage_addr[39:2]);
         end
     end
 
@@ -180,6 +187,7 @@ module wcb_combine #(
                                         | (age[i] >= age_limit)
                                         | force_q[i]
                                         | ~cfg_combine_en
+                                        | ~joinable[i]
                                         | (need_oldest & oldest_oh[i]));
             any_closed = any_closed | (state[i] == ST_CLOSED);
         end
@@ -214,54 +222,76 @@ module wcb_combine #(
     end
 
     // A line that needs a group while none is free makes the oldest open
-    // group close, unless a closed group is already on its way out.
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            need_oldest <= 1'b0;
-        end else begin
-            need_oldest <= stage_valid & ~hit_any & ~free_any & ~any_closed;
-        end
-    end
+    // group close, unless a closed group is already on its way out. The
+    // request lasts one cycle and is not repeated in the two cycles that the
+    // close takes to show in the state, so one group closes for each line.
+    reg need_oldest_last;
 
-    // Oldest open group: the largest age, searched one bit per cycle from
-    // the top bit down, then the first remaining group is taken.
-    reg [8:0]    search_step;
-    reg [NG-1:0] search_cand;
-    reg [NG-1:0] search_bit;
-    reg [NG-1:0] search_in;
-    reg [NG-1:0] search_out;
-
-    always @(*) begin : oldest_search
-        integer i;
-
-        for (i = 0; i < NG; i = i + 1) begin
-            search_bit[i] = |(age[i] & search_step[7:0]);
-        end
-        search_in  = search_step[7] ? is_open : (search_cand & is_open);
-        search_out = |(search_in & search_bit) ? (search_in & search_bit) : search_in;
-    end
+    wire need_group = stage_valid & ~hit_any & ~free_any & ~any_closed;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            search_step <= 9'h080;
-            oldest_oh   <= {NG{1'b0}};
+            need_oldest      <= 1'b0;
+            need_oldest_last <= 1'b0;
         end else begin
-            search_step <= search_step[0] ? 9'h100 : search_step[8] ? 9'h080 : {1'b0, search_step[8:1]};
-            if (search_step[8]) begin
-                oldest_oh <= search_cand & ~(search_cand - 1'b1);
+            need_oldest      <= need_group & ~need_oldest & ~need_oldest_last;
+            need_oldest_last <= need_oldest;
+        end
+    end
+
+    // Oldest open group: the largest age, found by a tree of comparisons in
+    // one cycle. Ties go to the lower group number.
+    localparam NT = 32;
+
+    wire [2*NT-1:0]   node_valid;
+    wire [16*NT-1:0]  node_age;
+    wire [10*NT-1:0]  node_index;
+
+    generate
+        for (g = 0; g < NT; g = g + 1) begin : g_leaf
+            if (g < NG) begin : g_used
+                assign node_valid[NT+g]           = is_open[g];
+                assign node_age[8*(NT+g) +: 8]    = age[g];
+            end else begin : g_unused
+                assign node_valid[NT+g]           = 1'b0;
+                assign node_age[8*(NT+g) +: 8]    = 8'd0;
             end
+            localparam [4:0] LEAF_INDEX = g;
+
+            assign node_index[5*(NT+g) +: 5] = LEAF_INDEX;
         end
-    end
+
+        for (g = 1; g < NT; g = g + 1) begin : g_node
+            wire       left_valid  = node_valid[2*g];
+            wire       right_valid = node_valid[2*g+1];
+            wire [7:0] left_age    = node_age[8*(2*g) +: 8];
+            wire [7:0] right_age   = node_age[8*(2*g+1) +: 8];
+            wire       take_left   = left_valid & (~right_valid | (left_age >= right_age));
+
+            assign node_valid[g]          = left_valid | right_valid;
+            assign node_age[8*g +: 8]     = take_left ? left_age : right_age;
+            assign node_index[5*g +: 5]   = take_left ? node_index[5*(2*g) +: 5] : node_index[5*(2*g+1) +: 5];
+        end
+    endgenerate
+
+    assign node_valid[0]        = 1'b0;
+    assign node_age[7:0]        = 8'd0;
+    assign node_index[4:0]      = 5'd0;
+
+    wire [NG-1:0] oldest_next = node_valid[1] ? (one_group << node_index[9:5]) : {NG{1'b0}};
 
     always @(posedge clk) begin
-        search_cand <= search_out;
+        if (!rst_n) begin
+            oldest_oh <= {NG{1'b0}};
+        end else begin
+            oldest_oh <= oldest_next;
+        end
     end
 
     // ------------------------------------------------------------------------
     // Group state updates
     // ------------------------------------------------------------------------
 
-    wire [NG-1:0] one_group     = {{(NG-1){1'b0}}, 1'b1};
     wire [NG-1:0] transfer_oh   = transfer_valid ? (one_group << transfer_group) : {NG{1'b0}};
     wire [NG-1:0] group_free_oh = group_free_valid ? (one_group << group_free_index) : {NG{1'b0}};
 
@@ -272,7 +302,8 @@ module wcb_combine #(
             for (i = 0; i < NG; i = i + 1) begin
                 state[i] <= ST_FREE;
             end
-            force_q <= {NG{1'b0}};
+            force_q  <= {NG{1'b0}};
+            joinable <= {NG{1'b0}};
         end else begin
             for (i = 0; i < NG; i = i + 1) begin
                 if (open_oh[i]) begin
@@ -283,7 +314,8 @@ module wcb_combine #(
                     state[i] <= ST_FREE;
                 end
             end
-            force_q <= (force_q | force_drain | (supersede ? hit : {NG{1'b0}})) & ~open_oh;
+            force_q  <= (force_q | force_drain | (supersede ? hit : {NG{1'b0}})) & ~open_oh;
+            joinable <= (joinable & ~open_oh) | (cfg_combine_en ? open_oh : {NG{1'b0}});
         end
     end
 
