@@ -192,9 +192,10 @@ least 4 ``reg_clk`` edges before ``core_rst_n`` rises, or the register
 crossing can perform one phantom access. ``core_rst_n`` must stay low for at
 least 8 ``core_clk`` edges, and ``core_clk`` must run while it is low. After
 ``core_rst_n`` rises, each slice clears its directory, and ``ing_ready``
-stays low for about 260 cycles. The ``READY`` bit of ``STATUS`` rises with
-it. The link controller needs no special handling, because it waits on
-``ing_ready`` as on any stall.
+stays low until all eight have finished (Denebola-WCB Interface Definition,
+section 6.1). The ``READY`` bit of ``STATUS`` rises with it. The link
+controller needs no special handling, because it waits on ``ing_ready`` as
+on any stall.
 
 3.4 Core reset in operation
 ---------------------------
@@ -405,8 +406,8 @@ answers an ``EVICT`` and is not counted.
 Each slice has 8 parking entries, and a parked request is still outstanding.
 The limit is therefore what keeps the block free of deadlock when requests
 wait on ``SNP_RSP`` messages from the host. ``STATUS`` shows the number of
-requests outstanding, and ``REQ_LIMIT_ERRORS`` counts requests accepted while
-8 were outstanding.
+requests outstanding, and ``REQ_LIMIT_ERRORS`` counts the requests accepted
+beyond the limit.
 
 7.3 Fabric completions and credits
 ----------------------------------
@@ -416,13 +417,13 @@ The fabric port returns one completion for each put, carrying the put tag
 holds 16 put entries until their completions return, and a slice with all
 16 held sends no more puts.
 
-The block sends one put beat per cycle while every completion returns within
-the latency limit of its put's length, counted from the put's first beat:
-480 cycles for 256-byte puts, 224 for two-line puts and 96 for one-line puts
-(Denebola-WCB Interface Definition, section 4.3). Random lines and
-``COMBINE_EN`` low produce one-line puts. Longer latency lowers the put rate
-and loses no data. The fabric port's credit pool for the block should not
-exceed 255 beats.
+With interleaved addresses the block sends one put beat per cycle while
+every completion returns within the latency limit of its put's length,
+counted from the put's first beat: 480 cycles for 256-byte puts, 224 for
+two-line puts and 96 for one-line puts with ``COMBINE_EN`` low
+(Denebola-WCB Interface Definition, section 4.3). Longer latency lowers the
+put rate and loses no data. The fabric port's credit pool for the block
+should not exceed 255 beats.
 
 The fabric port must keep ``fput_credit`` low until cycle 16 after
 ``core_rst_n`` rises, where cycle 0 is the first cycle with ``core_rst_n``

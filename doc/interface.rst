@@ -93,7 +93,8 @@ is zero while ``reg_ack`` is low.
 -----------------------
 
 The ingress header carries an opcode, a 40-bit line address and a 16-bit host
-tag. Bits that are not listed are ignored.
+tag. Bits that are not listed are ignored, as are ``dirty`` for opcodes other
+than ``SNP_RSP`` and ``ing_data`` for every message that carries no line.
 
 ===========  ==========  =========================================================
 Bits         Field       Meaning
@@ -170,7 +171,8 @@ Bits [54:48] form the put tag. At most one put with a given tag is in flight.
 
 A completion returns the put tag in ``fcmp_data[6:0]`` (``fput_hdr[54:48]`` of
 the put). Bits [31:7] are ignored. Each put gets exactly one completion, in any
-order relative to other puts.
+order relative to other puts. A completion comes no earlier than the cycle
+after the put's last beat.
 
 4. Behaviour
 ============
@@ -180,11 +182,14 @@ order relative to other puts.
 
 Each slice keeps a 4-way directory of 256 sets, which records the lines that
 the host owns. The set index of a line is ``{addr[10:5], addr[1:0]}`` and its
-tag is ``addr[39:11]``. A set that is full chooses its victim by tree
-pseudo-LRU. A directory victim leaves the directory at once. Its recall is
-sent to the host as a ``SNOOP`` of kind 1 and is tracked in one of the slice's
-8 snoop entries until the host's ``SNP_RSP`` for it arrives. A slice sustains
-0.5 directory changes per cycle.
+tag is ``addr[39:11]``. A line that enters the directory takes the lowest
+invalid way of its set. A set that is full chooses its victim by tree
+pseudo-LRU. The pseudo-LRU bits change only when a line enters the directory,
+and then point away from its way. A line that leaves, and a ``REQ_OWN`` of an
+owned line, leave them unchanged. A directory victim leaves the directory at
+once. Its recall is sent to the host as a ``SNOOP`` of kind 1 and is tracked
+in one of the slice's 8 snoop entries until the host's ``SNP_RSP`` for it
+arrives. A slice sustains 0.5 directory changes per cycle.
 
 4.2 Transactions
 ----------------
@@ -194,9 +199,12 @@ while a snoop entry waits for the line's ``SNP_RSP``, and while a ``GRANT`` or
 a recall's ``CMP`` for the line is held (see below). A ``REQ_OWN`` or
 ``SNOOP`` for a line with an open transaction is parked in one of the slice's
 8 parking entries and is replayed, in arrival order, when the transaction
-ends. A ``REQ_OWN`` that needs a snoop entry for its victim while all 8 are in
-use is also parked, and replayed when one frees. ``EVICT`` and ``SNP_RSP`` are
-never parked.
+ends. A request that needs a snoop entry while all 8 are in use is also
+parked. Such requests are replayed when an entry frees, in any order. A
+``REQ_OWN`` whose victim has an open transaction is parked as well. It is
+replayed when that transaction ends, or earlier when a snoop or parking entry
+frees, and its outcome is that of the table below at the replay. ``EVICT`` and
+``SNP_RSP`` are never parked.
 
 Data of a line is in the block from the ingress handshake of its ``EVICT`` or
 ``SNP_RSP`` with data until the completion of the put that carries it. A
@@ -233,31 +241,39 @@ Message and state                   Outcome
 ----------------------
 
 Each slice has ``COMBINE_GROUPS`` combining groups (24 in this build), each
-holding up to four lines of one aligned 256-byte block. A line that arrives
-for a block with an open group joins it, and otherwise opens a new group. A
-group drains when all four lines are present, when no line has joined it for
-``AGE_LIMIT`` cycles, when a ``GRANT`` or ``CMP`` waits on one of its lines,
-or when a new group is needed and none is free (oldest first). With
-``COMBINE_EN`` low, every line drains alone. A draining group is sent as one
-put for each contiguous run of its lines, so lines 0, 1 and 3 give a put of
-two beats and a put of one. A line that arrives for a block whose group is
-draining opens a new group. Two writes of the same line into one open group
-keep the later data.
+holding up to four lines of one aligned 256-byte block. With ``COMBINE_EN``
+high, a line that arrives for a block with an open group joins it, and
+otherwise opens a new group. A line joins at most one group. The age of a
+group is the number of cycles since a line last joined it. An open group
+drains when all four lines are present, when its age reaches ``AGE_LIMIT``,
+or when a ``GRANT`` or ``CMP`` waits on one of its lines. When a new group is
+needed and none is free, the oldest open group (the one that no line has
+joined for the longest time) drains, exactly one for each new group needed.
+
+With ``COMBINE_EN`` low, every line opens a group of its own, which takes no
+further line and drains as soon as the line is written, even if
+``COMBINE_EN`` rises in the meantime. A ``CONTROL`` write applies at once.
+Clearing ``COMBINE_EN`` drains every open group, and an open group drains
+once its age reaches a new ``AGE_LIMIT``.
+
+A draining group is sent as one put for each contiguous run of its lines, so
+lines 0, 1 and 3 give a put of two beats and a put of one. A line that
+arrives for a block whose group is draining opens a new group. Two writes of
+the same line into one open group keep the later data.
 
 Each slice has 16 put entries, each held from the put request until the
 put's completion has been answered. With interleaved addresses the block
 sends one put beat per cycle while every completion returns within the
 latency below, counted from the put's first beat at ``fput_*`` to its
-``fcmp_valid``. Random lines and ``COMBINE_EN`` low give one-line puts.
-Longer latency lowers the put rate and loses no data.
+``fcmp_valid``. Longer latency lowers the put rate and loses no data.
 
-==================  ===============
-Put length          Latency limit
-==================  ===============
-Four lines          480 cycles
-Two lines           224 cycles
-One line            96 cycles
-==================  ===============
+==================================  ===============
+Put length                          Latency limit
+==================================  ===============
+Four lines                          480 cycles
+Two lines                           224 cycles
+One line (``COMBINE_EN`` low)       96 cycles
+==================================  ===============
 
 4.4 Ordering
 ------------
@@ -292,13 +308,20 @@ Two writes of one line in one open group        The later data is put
 
 The block takes one line per cycle and sends one put beat per cycle when
 addresses are interleaved over the slices (consecutive 256-byte blocks on
-consecutive slices, or random lines). A slice takes a line every cycle in
-bursts of up to four. Lines sent to one slice at more than 0.5 directory
-changes per cycle are held by its 16-entry directory queue, and the input
-stalls once that fills. A slice fed only lines of one data bank
-(``addr[0]`` equal) while it drains that bank can stall its input, because
-each bank has one port, put reads come first and each bank holds two
-pending writes.
+consecutive slices). A slice takes a line every cycle in bursts of up to
+four.
+
+Lines sent to one slice at more than 0.5 directory changes per cycle are
+held by its 16-entry directory queue, and the input stalls once that fills.
+A slice requests no put until its previous request has been granted
+(section 8.2), so slices 2k and 2k+1, which form column k, send at most one
+put in 5 + k cycles. Lines that give one slice puts faster than that stall
+the input once its combining groups are used up, even below 0.5 directory
+changes per cycle, and the block then takes less than one line per cycle.
+Random lines do so, because they give mostly one-line puts. A slice fed only
+lines of one data bank (``addr[0]`` equal) while it drains that bank can
+stall its input, because each bank has one port, put reads come first and
+each bank holds two pending writes.
 
 A ``SNOOP`` that is forwarded to the host, and one that finds the line neither
 owned nor in the block, gives its response on ``hrsp_valid`` at most 9 cycles
@@ -359,9 +382,10 @@ edge after it falls until the core domain leaves reset, ``ing_ready``,
 that arrive are discarded. The fabric port sends no credit before cycle 16
 after ``core_rst_n`` rises (section 5). Every directory entry, combining
 group, put entry, snoop entry, parking entry, queue, credit and counter of the
-core domain is cleared. After the reset each slice writes its 256 directory rows invalid, and
-``ing_ready`` stays low until every slice has finished (about 260 cycles). The
-``READY`` bit of ``STATUS`` rises at the same time.
+core domain is cleared. After the reset each slice writes its 256 directory
+rows invalid. ``ing_ready`` and the ``READY`` bit of ``STATUS`` rise together
+when every slice has finished, in cycle 269 counted as in section 5, or in
+cycle 270 when the synchronizer misses the rise of ``core_rst_n``.
 
 A register access made while the core domain is in reset is held without
 ``reg_ack`` until the core domain leaves reset, and is then performed. An
@@ -371,12 +395,14 @@ access already acknowledged completes with its read data.
 ------------------------
 
 ``reg_rst_n`` is synchronized to ``reg_clk`` and must stay low for at least
-3 ``reg_clk`` edges. A reset of the register domain alone leaves traffic
-running. ``reg_ack`` is low from the third ``reg_clk`` edge after ``reg_rst_n``
-falls until the reset ends, and never rises while ``reg_req`` is low.
-A request in progress is dropped without a late or phantom acknowledge. A
-write that the core domain had already performed stays performed. A
-request raised in the first cycle after the reset ends is performed normally.
+3 ``reg_clk`` edges. The requester is reset with ``reg_rst_n`` and keeps
+``reg_req`` low while ``reg_rst_n`` is low. A reset of the register domain
+alone leaves traffic running. ``reg_ack`` is low from the third ``reg_clk``
+edge after ``reg_rst_n`` falls until the reset ends, and never rises while
+``reg_req`` is low. A request in progress is dropped without a late or
+phantom acknowledge. A write that the core domain had already performed stays
+performed. A request raised in the first cycle after the reset ends is
+performed normally.
 
 7. Registers
 ============
@@ -397,22 +423,25 @@ Address     Name                  Access  Reset        Contents
 0x0008      ``STATUS``            RO      0x00000000   [0] ``READY``, [11:4] fabric
                                                        credits held, [19:16] requests
                                                        outstanding (saturates at 15)
-0x000C      ``REQ_LIMIT_ERRORS``  RO      0            Requests accepted while 8 were
-                                                       outstanding
+0x000C      ``REQ_LIMIT_ERRORS``  RO      0            Requests accepted while 8 or more
+                                                       were outstanding
 0x0010      ``COUNTER_CLEAR``     WO      n/a          Writing bit 0 as 1 clears every
-                                                       counter
+                                                       counter. Reads as zero
 0x0100      slice counters        RO      0            See 7.2
 to 0x01FC
 ==========  ====================  ======  ===========  ===================================
 
 Bits of ``CONTROL`` that are not listed read as zero. An ``AGE_LIMIT`` of 0
-behaves as 1.
+behaves as 1. For ``REQ_LIMIT_ERRORS``, a request whose ``hrsp`` handshake
+falls in the cycle in which another request is accepted still counts as
+outstanding.
 
 7.2 Slice counters
 ------------------
 
 Each slice ``s`` has six 32-bit counters at ``0x0100 + 0x20*s + 4*k``, which
-wrap. Offsets 0x18 and 0x1C read as zero.
+wrap. Offsets 0x18 and 0x1C read as zero. Counts read during traffic may lag
+the ports, and those of an idle block are exact.
 
 ===  ================  ==============================================================
 k    Name              Counts

@@ -347,10 +347,9 @@ testbench. Lines A and B1 to B4 are in slice 0 and in directory set 0, with
 line addresses 0x0, 0x800, 0x1000, 0x1800 and 0x2000. Tags are free. A step
 ends when its expected responses have been seen, unless it names cycles.
 
-With an empty set, invalid ways filled lowest first and tree pseudo-LRU
-updated on every fill, filling the set in the order A, B1, B2, B3 makes A the
-victim of B4. The specification leaves the victim policy open, so the
-testbench's reference model must confirm that B4 picks A.
+Under the victim policy of the Denebola-WCB Interface Definition, section
+4.1, filling an empty set in the order A, B1, B2, B3 makes A the victim of
+B4.
 
 8.1 CX-1 Victim recall against a held GRANT (PM-1)
 --------------------------------------------------

@@ -28,8 +28,8 @@ difference (section 11.1).
 At 1.0 GHz one 64-byte line per cycle matches the host link's 64 GB/s per
 direction. The block takes one line per cycle from the host link and sends
 one put beat per cycle to the fabric when addresses are interleaved over the
-slices (consecutive 256-byte blocks on consecutive slices, or random lines).
-Section 11.4 gives the fabric completion latency that each case needs. A
+slices (consecutive 256-byte blocks on consecutive slices). Section 11.4
+gives the fabric completion latency that each put length needs. A
 slice takes lines at up to one per cycle in bursts but makes only 0.5
 ownership changes per cycle, because each change is a read and a write of its
 single-ported directory SRAM. Its directory work therefore waits in a
@@ -111,10 +111,10 @@ A reset of the core domain alone clears the core logic of both levels and
 leaves the register port idle. Combining groups, put, snoop and parking
 entries, queues, credits, counters and registers are cleared. The directory
 SRAM keeps its rows through a reset, so after the reset each slice writes its
-256 directory rows invalid (about 260 cycles) and only then returns its input
-credits. ``ing_ready`` stays low until all eight slices have finished. A
-register access made during a core reset is held without ``reg_ack`` until
-the core domain leaves reset. The core side's acknowledge and read-data hold
+256 directory rows invalid and only then returns its input credits.
+``ing_ready`` stays low until all eight slices have finished. A register
+access made during a core reset is held without ``reg_ack`` until the core
+domain leaves reset. The core side's acknowledge and read-data hold
 registers follow the request and are not cleared by the core reset, so an
 access acknowledged before the reset completes with its data.
 
@@ -834,11 +834,9 @@ of which 24 groups use 48.
 Throughput holds across the range. With interleaved addresses a slice
 receives a whole block in four cycles once in 32 cycles, and its group is
 freed when the put has read the lines out, within about one round of the
-arbiter. A slice then holds about two groups (estimate). Random lines hold
-one group each until ``AGE_LIMIT`` (32 cycles after reset) and the drain,
-about 8 groups at one line in 8 cycles per slice. ``make throughput`` runs the
-sustained workload at 24 and at 32 groups, and both gave 1000 lines and put
-beats per 1,000 cycles.
+arbiter. A slice then holds about two groups (estimate). ``make throughput``
+runs the sustained workload at 24 and at 32 groups, and both gave 1000 lines
+and put beats per 1,000 cycles.
 
 11.4 Credits and entries
 ------------------------
@@ -901,9 +899,9 @@ Four lines  every 32 cycles   512 cycles       480 cycles             489 cycles
 The measured limit is the longest fabric latency at which the sustained
 workload still sends at least 999 beats per 1,000 cycles, recorded with the
 throughput runs in ``runs/``. The slice's share there was 18, 19 and 23
-cycles. Longer latency lowers the put rate and loses no data. Random lines and
-``COMBINE_EN`` low give one-line puts, so they keep full rate only with a
-fabric that answers within 96 cycles.
+cycles. Longer latency lowers the put rate and loses no data. The one-line
+limit applies with ``COMBINE_EN`` low and interleaved addresses, where every
+put carries one line.
 
 Snoop entries. A forwarded ``SNOOP`` that finds its line owned holds a snoop
 entry and stays outstanding until its ``CMP``, which follows the entry's
