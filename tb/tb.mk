@@ -124,4 +124,20 @@ throughput: $(TB_BUILD)/verilator/Vwcb_tb $(TB_BUILD)/groups24/Vwcb_tb $(TB_BUIL
 	$(call tb_throughput_run,$(TB_BUILD)/verilator/Vwcb_tb,+test=workload +lines=8192 +put_lines=2 +fabric_latency=224,two_line_puts)
 	@! grep -q ' FAIL ' $(TB_BUILD)/throughput/summary.txt
 
-.PHONY: bench-verilator bench-slots bench-four-state throughput
+# ----------------------------------------------------------------------------
+# Group table run at both ends of the COMBINE_GROUPS range
+# ----------------------------------------------------------------------------
+
+bench-groups: $(TB_BUILD)/groups24/Vwcb_tb $(TB_BUILD)/groups32/Vwcb_tb
+	@mkdir -p $(TB_BUILD)/group_table
+	@failed=0; \
+	for groups in 24 32; do \
+		log=$(TB_BUILD)/group_table/groups$$groups.log; \
+		$(TB_BUILD)/groups$$groups/Vwcb_tb +test=groups $(TB_PERIOD) > $$log 2>&1 < /dev/null; \
+		if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then result=PASS; \
+		else result=FAIL; failed=$$((failed + 1)); fi; \
+		printf '%-22s %s  %s\n' "groups$$groups" "$$result" "$$(grep -o 'tables of [0-9]* groups' $$log)"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "$$failed runs failed, logs in $(TB_BUILD)/group_table"; exit 1; fi
+
+.PHONY: bench-verilator bench-slots bench-four-state throughput bench-groups

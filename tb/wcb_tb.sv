@@ -197,6 +197,13 @@ module wcb_tb;
     longint        ingress_count = 0;
     longint        random_until = 0;
 
+    // Beats of watched lines and eviction CMPs by tag, for tests that count them
+    bit [511:0]    watched_lines[bit [39:0]];
+    int            watched_beats[bit [39:0]];
+    int            watched_wrong[bit [39:0]];
+    bit            count_cmps = 1'b0;
+    int            eviction_cmps[bit [15:0]];
+
     // Statistics
     bit            measuring = 1'b0;
     longint        ingress_cycles[$];
@@ -463,6 +470,9 @@ module wcb_tb;
         if (hrsp_valid === 1'b1 && hrsp_ready === 1'b1) begin
             model.response(hrsp_data, response_first);
             host_response(hrsp_data);
+            if (count_cmps && hrsp_data[57:56] == RSP_CMP && !hrsp_data[58]) begin
+                eviction_cmps[hrsp_data[55:40]]++;
+            end
             if (log_responses) begin
                 response_slices.push_back(int'(hrsp_data[61:59]));
             end
@@ -492,6 +502,7 @@ module wcb_tb;
             end
             if (fput_last === 1'b1 || put_beats.size() == put_header[41:40] + 1) begin
                 model.put(put_header, put_beats);
+                watch_beats();
                 put_log.push_back(put_header);
                 put_log_cycles.push_back(put_first_cycle);
                 jitter = rng.below(completion_jitter + 1);
@@ -503,6 +514,19 @@ module wcb_tb;
             block_credits++;
         end
     endtask
+
+    function automatic void watch_beats();
+        bit [39:0] line;
+        foreach (put_beats[beat]) begin
+            line = put_header[39:0] + 40'(beat);
+            if (watched_lines.exists(line)) begin
+                watched_beats[line]++;
+                if (put_beats[beat] != watched_lines[line]) begin
+                    watched_wrong[line]++;
+                end
+            end
+        end
+    endfunction
 
     task automatic sample_completion();
         if (!fabric_in_reset && fcmp_valid === 1'b1) begin
@@ -2630,6 +2654,7 @@ module wcb_tb;
     endtask
 
     `include "wcb_seq_review.svh"
+    `include "wcb_seq_groups.svh"
 
     // ========================================================================
     // Main
@@ -2670,6 +2695,7 @@ module wcb_tb;
             "errors":       test_errors();
             "random":       test_random();
             "review":       test_review();
+            "groups":       test_groups();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
