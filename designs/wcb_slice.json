@@ -59,7 +59,8 @@
       "+test=errors",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=review"
+      "+test=review",
+      "+test=groups"
     ]
   },
   "spec": "doc/specification.rst",
