@@ -32,14 +32,15 @@ set wires(rules) 1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline comes from the first synthesis at 54% utilization, SRAMs
-# counted, 1.4 times as wide as high. Once frozen, die holds its size.
+# The outline came from the first synthesis at 54% utilization, SRAMs
+# counted, 1.4 times as wide as high. It is frozen, so die holds its size
+# and the utilization no longer sets it.
 set floorplan(style)        block
 set floorplan(macro_script) slice_macros.tcl
 set floorplan(pin_script)   slice_pins.tcl
 set floorplan(utilization)  54
 set floorplan(aspect)       1.4
-set floorplan(die)          {}
+set floorplan(die)          {193.536 140.400}
 set floorplan(margin)       1.08
 set floorplan(x_step)       0.432
 set floorplan(y_step)       2.16
