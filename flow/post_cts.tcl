@@ -67,12 +67,17 @@ puts "Removed $removed buffers without loads"
 # a buffer of their own. Clock and case-analysis ports are left alone.
 set held [list {*}$pins(clock) scan_en]
 set buffered 0
+set kept {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getName] in $held || [$net getSigType] in {POWER GROUND}} continue
     if {[$bterm getIoType] eq "OUTPUT"} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [single_input [[$driver getInst] getMaster]]} continue
+        if {$driver eq "NULL"} continue
+        if {[single_input [[$driver getInst] getMaster]]} {
+            lappend kept [$driver getInst]
+            continue
+        }
         insert_buffer -buffer_cell $post_cts(port_buffer) -load_pins [get_ports [$bterm getName]] \
             -buffer_name port_buffer -net_name port_net
         incr buffered
@@ -84,7 +89,12 @@ foreach bterm [$block getBTerms] {
                 set logic 1
             }
         }
-        if {!$logic} continue
+        if {!$logic} {
+            foreach iterm [$net getITerms] {
+                lappend kept [$iterm getInst]
+            }
+            continue
+        }
         insert_buffer -buffer_cell $post_cts(port_buffer) -net [$net getName] \
             -buffer_name port_buffer -net_name port_net
         incr buffered
@@ -92,12 +102,18 @@ foreach bterm [$block getBTerms] {
 }
 puts "Buffered $buffered ports"
 
-# The repairs after this one keep every port buffer. Setup repair otherwise
-# takes out those that no hold buffer follows.
+# The repairs after this one keep every port buffer, and the buffers and
+# inverters that already stood alone at a port and so got no port buffer.
+# Setup repair otherwise takes out those that no hold buffer follows, and the
+# port then meets logic.
 set port_buffers [get_cells -quiet port_buffer*]
 if {[llength $port_buffers]} {
     set_dont_touch $port_buffers
 }
+foreach inst [lsort -unique $kept] {
+    $inst setDoNotTouch 1
+}
+puts "Kept [llength [lsort -unique $kept]] buffers that stand alone at a port"
 
 # ------------------------------------------------------------------------------
 # Repair
