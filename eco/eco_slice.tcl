@@ -34,6 +34,14 @@ global_route -start_incremental
 set swapped [swap_banned $replacements]
 puts "Swapped [dict size $swapped] banned instances"
 
+# The updated rules slow the clock edges too: sinks over the slice's slew
+# target at SS move to a copy of their leaf buffer (flow/clock_split.tcl).
+source $::env(FLOW_DIR)/clock_split.tcl
+set split_nets {}
+if {[info exists route(clock_slew_ps)]} {
+    set split_nets [split_slow_clock_sinks SS $route(clock_slew_ps)]
+}
+
 # SRAMs and pins are fixed, and every unchanged cell is locked until the
 # repair is done.
 set locked [lock_unchanged $start_cells]
@@ -44,6 +52,7 @@ if {[block_places] ne $start_blocks} {
 }
 
 set cleared [clear_touched_wires $start_cells]
+destroy_wires $split_nets
 puts "Cleared the wires of $cleared nets"
 global_route -end_incremental
 

@@ -14,6 +14,41 @@ set route_options [list -output_drc $reports/11_route_drc.rpt -top_routing_layer
 run_hook route_detail
 detailed_route {*}$route_options
 
+# Clock sinks that the routed leaf nets leave over the level's slew target
+# at SS get a copy of their leaf buffer beside them (flow/clock_split.tcl),
+# and the nets that changed are routed again, ahead of the timing repair.
+if {[info exists route(clock_slew_ps)]} {
+    source $::env(FLOW_DIR)/clock_split.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/11_route_split.spef
+    read_spef $results/11_route_split.spef
+    set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+    foreach {layer adjustment} $route(layer_adjustment) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set split_nets [split_slow_clock_sinks SS $route(clock_slew_ps)]
+    if {[llength $split_nets]} {
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkbuf_split_* [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        check_placement -verbose
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        destroy_wires $split_nets
+    }
+    global_route -end_incremental
+    if {[llength $split_nets]} {
+        detailed_route {*}$route_options
+    }
+}
+
 # A hook may repair timing on extracted wires and route again.
 run_hook route_repair
 

@@ -191,6 +191,10 @@ set route(layer_adjustment) {M6 0.10}
 set route(hold_margin)      8
 set route(setup_margin)     2
 set route(top_layer)        M6
+# Routed, a few leaf nets run far to some of their sinks. Sinks whose clock
+# slew then lies over 57 ps at SS, 3 ps under sign-off's 60 ps at TT, get a
+# copy of their leaf buffer beside them (flow/clock_split.tcl).
+set route(clock_slew_ps)    57
 
 # ------------------------------------------------------------------------------
 # Finishing
