@@ -186,10 +186,10 @@ which may not reach inside the design.
 Test or run                                      Result
 ===============================================  ====================================================
 Review run on the RTL                            Pass, 5,555 cycles
-All 11 bench runs, each checking that every      Pass, 30 s together in ``make bench-verilator`` and
-host response is taken within 4,096 cycles       21 s in the sign-off command's bench check
-``make bench-four-state``                        Pass in all 11 runs
-``make bench-slots``                             Pass in all 11 runs. In the review run both slices
+All 12 bench runs, each checking that every      Pass in ``make bench-verilator`` and in the
+host response is taken within 4,096 cycles       sign-off command's bench check
+``make bench-four-state``                        Pass in all 12 runs
+``make bench-slots``                             Pass in all 12 runs. In the review run both slices
                                                  of every column sent responses one cycle after the
                                                  other's, in both orders
 RTL copy that offers both slices of a column     Fails: the scoreboard finds held ``GRANT``
