@@ -31,12 +31,13 @@ Southwest   NIC clock tile                ``core_clk``
 ==========  ============================  ==========================================
 
 The figures in these notes come from the layouts that the run table in
-``runs/`` lists. Run 18 is release 1.1: the signed-off databases of both
-levels before and after the kit update, built from a clean checkout of
-commit 9ca6003 with the update applied by the same ECO (record "Release 1.1
-(run 18)"). Runs 14 to 17 are release 1.0 and run 12 an earlier build; the
-figures that still come from them say so. Each table names the layout of
-each figure.
+``runs/`` lists. Run 20 is release 1.2: the databases of both levels
+before and after the kit update, built from a clean checkout of commit
+17e49e5 with the update applied by the same ECO (record "Release 1.2 (runs
+19 and 20)"). Its sign-off passes at all four levels, and section 9 lists
+what it leaves open. Runs 14 to 17 are release 1.0 and run 12 an earlier
+build; the figures that still come from them say so. Each table names the
+layout of each figure.
 
 2. Hand-off views
 =================
@@ -99,8 +100,8 @@ view written with several corners loaded can carry the slow corner's
 clock-to-output delays in its fast view and hide hold misses at the next
 level. The make targets check every clock-to-output table of the three
 views for the order SS, TT, FF (``scripts/check_view_corners.py``); on the
-views of run 18 the FF delays are 0.65 (slice) and 0.68 (top) of the SS
-delays at the median.
+views of run 20 the FF delays are 0.61 (slice) and 0.69 (top) of the SS
+delays at the median, before and after the update.
 
 2.2 Folders and make targets
 ----------------------------
@@ -123,7 +124,7 @@ Both, after                                                ``make handoff-update
 Every target ends with ``scripts/check_handoff.sh``, which fails the target
 when a view of the level is missing or empty, or does not name the level in
 its header. It prints one line per level, for example ``HANDOFF PASS
-wcb_top: 11 views in build/wcb_top/handoff``. The chip integrates the
+wcb_top: 12 views in build/wcb_top/handoff``. The chip integrates the
 post-update views of ``wcb_top``.
 
 3. Clocks and resets
@@ -158,28 +159,29 @@ registers, because the port budgets of section 6 count from the mean clock
 arrival at the top's registers. An unbalanced tree takes time from the
 neighbour's budget or from the block's. The insertion that the block
 presents is given below, measured flat over both levels on the sign-off
-extraction, for release 1.1 (run 18) and release 1.0 (runs 14 to 16), each
+extraction, for release 1.2 (run 20) and release 1.0 (runs 14 to 16), each
 before / after the update.
 
 ====================================  =============  =============  ======
-Figure                                Release 1.1    Release 1.0    Limit
+Figure                                Release 1.2    Release 1.0    Limit
 ====================================  =============  =============  ======
-Latest register, SS                   515.2 / 552.6  580.5 / 594.6  600 ps
-Spread, SS                            64.4 / 75.1    49.8 / 55.1    100 ps
-Latest register, FF                   390.4 / 420.8  419.5 / 427.5
-Mean register arrival, top alone, SS  501.1 / 534.4  558.7 / 569.9
-Port register skew, SS                11.2 / 10.1    8.8 / 9.7      50 ps
+Latest register, SS                   517.9 / 550.5  580.5 / 594.6  600 ps
+Spread, SS                            84.4 / 95.7    49.8 / 55.1    100 ps
+Latest register, FF                   391.0 / 416.8  419.5 / 427.5
+Mean register arrival, top alone, SS  506.0 / 534.2  558.7 / 569.9
+Port register skew, SS                6.4 / 5.6      8.8 / 9.7      50 ps
 ====================================  =============  =============  ======
 
-In release 1.1 the latest register is a counter of ``u_regs`` at the top
-(``u_regs.g_slice[3].g_counter[5]``) before and after the update, and the
-earliest sink is an SRAM clock pin in a slice. A placed trunk carries
-``core_clk`` from the pin to one tap for each column of slices
-(Specification, section 8.1), and the eight slices' arrivals lie within 7 ps
-of each other before the update. The project's own check holds the latest
-arrival to 560 ps, 40 ps under the limit, so that a rebuilt top keeps room;
-release 1.0's tree had moved by up to 40 ps from one build of the top to
-the next.
+In release 1.2 the latest register at SS is a counter of ``u_regs`` at the
+top (``u_regs.g_slice[0].g_counter[0]``) before the update, level with a
+register of ``u_slice0``, and a directory queue register of ``u_slice6``
+(``u_dir.u_queue.g_entry[0]``) after it. The earliest sink is an SRAM clock
+pin in a slice. A placed trunk carries ``core_clk`` from the pin to one tap
+for each column of slices (Specification, section 8.1), and the eight
+slices' arrivals lie within 8 ps of each other before the update. The
+project's own check holds the latest arrival to 560 ps, 40 ps under the
+limit, so that a rebuilt top keeps room; release 1.0's tree had moved by up
+to 40 ps from one build of the top to the next.
 
 ``reg_clk`` has no insertion limit. Its port budgets count from its arrival
 at the register port's flops.
@@ -273,10 +275,10 @@ below.
 ============================  ===========  ======================
 Figure                        Power        Source
 ============================  ===========  ======================
-Block                         394.2 mW     run 18 sign-off
-Block, after the update       397.9 mW     run 18 sign-off
-One slice                     46.7 mW      run 18 sign-off
-One slice, after the update   47.0 mW      run 18 sign-off
+Block                         392.8 mW     run 20 sign-off
+Block, after the update       396.4 mW     run 20 sign-off
+One slice                     46.6 mW      run 20 sign-off
+One slice, after the update   46.8 mW      run 20 sign-off
 ============================  ===========  ======================
 
 5. Scan
@@ -287,26 +289,26 @@ The block has 16 scan chains, each between ``scan_in[i]`` and
 14 hold the ``core_clk`` flops, each a run of top flops and whole slice
 chains, and chain 15 holds the 64 ``reg_clk`` flops of the register port. No
 chain crosses a clock domain. Shift runs at 100 MHz on both clocks with
-``scan_en`` at 1. The chain lengths of run 18, the same as those of runs 12 and 14, are
-given below in flops, and the ECO keeps every scan connection.
+``scan_en`` at 1. The chain lengths of run 20 are given below in flops,
+and the ECO keeps every scan connection.
 
 =====  ======  ==========  =====  ======  ==========
 Chain  Clock   Flops       Chain  Clock   Flops
 =====  ======  ==========  =====  ======  ==========
-0      core    7,600       8      core    7,659
-1      core    7,080       9      core    10,619
-2      core    7,361       10     core    7,362
-3      core    7,080       11     core    7,949
-4      core    9,109       12     core    10,620
-5      core    7,080       13     core    7,332
-6      core    7,361       14     core    10,619
-7      core    7,080       15     reg     64
+0      core    7,598       8      core    7,655
+1      core    7,076       9      core    10,613
+2      core    7,357       10     core    7,358
+3      core    7,076       11     core    7,945
+4      core    9,105       12     core    10,614
+5      core    7,076       13     core    7,328
+6      core    7,357       14     core    10,613
+7      core    7,076       15     reg     64
 =====  ======  ==========  =====  ======  ==========
 
-The chains hold 121,975 flops in all. The longest takes 10,620 shift cycles,
-or 106.2 us at 100 MHz, for each load. Every chain shifted its pattern after
-exactly its length in the project's scan shift simulation of runs 12, 14
-and 18 and of the ECOs on them.
+The chains hold 121,911 flops in all. The longest takes 10,614 shift cycles,
+or 106.1 us at 100 MHz, for each load. Every chain shifted its pattern after
+exactly its length in the project's scan shift simulation of run 20's
+routed netlists, before and after the update.
 
 In the functional mode each ``scan_out[i]`` shows the last flop of its
 chain, which need not have a reset, so it can stay unknown after reset until
@@ -351,8 +353,8 @@ Every input is assumed to be driven no weaker than ``BUFx4_ASAP7_75t_L``, and
 every output to drive at most 10 fF. The resets are asynchronous, so only
 their wire to the first synchronizer stage is bounded, to 1000 ps, and hold
 does not apply to them. The block meets every budget at SS and FF in both
-modes in its sign-off of run 18 (setup +78.4 ps and hold +6.2 ps at worst)
-and after the update (+50.9 ps and +6.4 ps).
+modes in its sign-off of run 20 (setup +69.1 ps and hold +6.5 ps at worst)
+and after the update (+30.5 ps and +6.5 ps).
 
 7. Integration rules
 ====================
@@ -494,53 +496,62 @@ Test control             Holds ``scan_en`` at 0 in functional mode and shifts at
 9. Misses and thin margins
 ==========================
 
-Run 18 (record "Release 1.1 (run 18)") signs off both levels before the
-update and the slice after it; the updated top met every check of its
-sign-off but one goal of the project's own configuration, so release 1.0
-stays the signed-off release. The items that integration should know are
-listed below with run 18's figures, before / after the update.
+Run 20 (record "Release 1.2 (runs 19 and 20)") gives ``SIGNOFF PASS`` at
+all four levels, before and after the update, and every own check of
+``make signoff`` passes except the slice port window of ``make
+check-recovery``. The items that integration should know are listed below
+with run 20's figures, before / after the update.
 
-==================================  ===========================  =========================================  ================
-Item                                Source                       Figure                                     Limit
-==================================  ===========================  =========================================  ================
-``core_clk`` insertion, latest, SS  run 18, sign-off extraction  515.2 / 552.6 ps                           600 ps
-``core_clk`` skew, SS               run 18, sign-off extraction  64.4 / 75.1 ps                             100 ps
-Narrowest slice port setup window   run 18, sign-off extraction  +10.1 / +8.9 ps                            0
-Snoop to host response              run 18 sign-off bench        9 cycles                                   9 cycles
-Longest top scan chain              run 18                       10,620 flops, 106.2 us
-Static IR drop, top                 run 18 sign-off              1.71 / 1.77% VDD, 1.66 / 1.75% VSS         2%
-Static IR drop, slice               run 18 sign-off              0.41 / 0.37% VDD, 0.44 / 0.48% VSS         1%
-Setup and hold, top                 run 18 sign-off              +78.4, +6.2 / +50.9, +6.4 ps               0
-Setup and hold, slice               run 18 sign-off              +14.4, +6.6 / +25.0, +7.3 ps               0
-Flat setup and hold, both levels    run 18, sign-off extraction  +77.3, +6.3 / +50.5, +6.4 ps               0
-Sign-off of ``wcb_top_eco``         run 18                       ``SIGNOFF FAIL`` (goal ``cells_removed``)  ``SIGNOFF PASS``
-SRAM timing views                   every run                    typical only                               SS and FF
-==================================  ===========================  =========================================  ================
+==================================  ===========================  ==================================  ========
+Item                                Source                       Figure                              Limit
+==================================  ===========================  ==================================  ========
+``core_clk`` insertion, latest, SS  run 20, sign-off extraction  517.9 / 550.5 ps                    600 ps
+``core_clk`` skew, SS               run 20, sign-off extraction  84.4 / 95.7 ps                      100 ps
+Narrowest slice port setup window   run 20, sign-off extraction  -1.9 / +4.9 ps                      0
+Snoop to host response              run 20 sign-off bench        9 cycles                            9 cycles
+Longest top scan chain              run 20                       10,614 flops, 106.1 us
+Static IR drop, top                 run 20 sign-off              1.66 / 1.67% VDD, 1.55 / 1.65% VSS  2%
+Static IR drop, slice               run 20 sign-off              0.51 / 0.63% VDD, 0.59 / 0.59% VSS  1%
+Setup and hold, top                 run 20 sign-off              +69.1, +6.5 / +30.5, +6.5 ps        0
+Setup and hold, slice               run 20 sign-off              +24.2, +5.9 / +15.7, +6.6 ps        0
+Flat setup and hold, both levels    run 20, sign-off extraction  +28.0, +4.0 / +13.4, +4.8 ps        0
+SRAM timing views                   every run                    typical only                        SS and FF
+==================================  ===========================  ==================================  ========
 
-The ``core_clk`` insertion keeps 47.4 ps under its limit after the update,
-where release 1.0 kept 5.4 ps. A placed trunk of ``BUFx12f`` carries
-the clock from the pin to one tap for each column of slices, on M6 and M7
-at 0.12 um spacing (Specification, section 8.1), and the project's own check
-holds the latest arrival to 560 ps, so that a rebuilt top keeps room. The
-slice's own tree takes up to 257.6 ps of the insertion at SS on the
-router's extraction, 38 ps over its 220 ps share, and the top's part is
-shorter than its share by more than that. A rebuilt top must still be
-measured again before its views are integrated.
+The ``core_clk`` insertion keeps 49.5 ps under its limit after the update,
+where release 1.0 kept 5.4 ps, and the spread keeps 4.3 ps under its limit.
+A placed trunk of ``BUFx12f`` carries the clock from the pin to one tap for
+each column of slices, on M6 and M7 at 0.12 um spacing (Specification,
+section 8.1), and the project's own check holds the latest arrival to
+560 ps, so that a rebuilt top keeps room. The slice's own tree takes up to
+254.5 ps of the insertion at SS on the router's extraction, 34.5 ps over its
+220 ps share, and the top's part is shorter than its share by more than
+that. A rebuilt top must still be measured again before its views are
+integrated.
 
-The slice's ingress message inputs (``in_hdr``, ``in_data``) and
-``scan_in`` keep the narrowest setup windows of either level, because
-their hold delay at FF costs setup at SS. The window lies inside the block
-and needs nothing of the chip, but a rebuilt top must keep the slice's port
-budgets (Specification, section 3.3) for it to hold.
+The slice output ``scan_out[1]``, driven from ``u_put.put_len_q[1]``
+through its port buffer, has the narrowest setup window of either level.
+The project's window check (``make check-recovery``) reads it at -1.9 ps
+before the update and +4.9 ps after it, at SS on the sign-off extraction,
+so it fails the project's own target of a window wider than +5.0 ps. The
+narrowest input window is that of ``scan_in[0]``, +24.9 and +16.0 ps. The
+slice's sign-off times the same output path at +24.2 and +32.4 ps, and the
+flat timing of both levels, which times the whole hop, meets setup by
++28.0 and +13.4 ps. The window lies inside the block and needs nothing of
+the chip, but a rebuilt top must keep the slice's port budgets
+(Specification, section 3.3).
 
 A ``SNOOP`` that is forwarded to the host, or that finds its line neither
 owned nor in the block, is answered within the Specification's bound of 9
 cycles, with no cycle to spare when it misses its response slot.
 
-The top's inputs carry about 2,580 hold buffers, of which about 810 pad
-their ends beyond the margin that the hold repair aims at (record "Release
-1.1 recovery", section 5.1). They cost area and power, not timing, and a
-later release may take them out.
+The top's inputs carry 1,847 hold buffers, of which about 300 pad their
+ends beyond the margin that the hold repair aims at. With every corner and
+mode still at 3 ps or more of hold, 297 of the buffers on their worst paths
+could go on the placement estimate that the repair worked on, and 325 on
+the routed extraction (``make hold-classes`` and ``make hold-ports-top`` on
+run 20's layouts). They cost area and power, not timing, and a later
+release may take them out.
 
 The SRAMs have typical-only timing models, so every timing figure that passes
 through an SRAM, and the Liberty views that contain them, are estimates.

@@ -616,10 +616,10 @@ Total                                                  570 ps
 Insertion limit                                        600 ps
 =====================================================  ==========
 
-In release 1.1 the latest flat arrival is 515.2 ps at SS before the update
-and 552.6 ps after it, on the sign-off extraction (run 18). The slice's own
-tree takes up to 257.6 ps of it at SS on the router's extraction, 38 ps over
-its share, and the top's part is shorter than its share by more than that.
+In run 20 the latest flat arrival is 517.9 ps at SS before the update and
+550.5 ps after it, on the sign-off extraction. The slice's own tree takes up
+to 254.5 ps of it at SS on the router's extraction, 34.5 ps over its share,
+and the top's part is shorter than its share by more than that.
 
 Skew is at most 100 ps over all ``core_clk`` registers of both levels, and is
 measured flat across the hierarchy. The insertion limit balances the block
@@ -724,11 +724,11 @@ Level and run          Synthesis  Placed    Routed    After update  Limits
 ``wcb_slice``, run 14  35,233     37,920    44,539    44,562        52,000
 ``wcb_top``, run 12    26,453     38,074    62,555    65,485        34,000
 ``wcb_top``, run 14    26,245     38,065    64,361    65,665        34,000
-``wcb_slice``, run 18  35,233     37,809    41,750    41,821        52,000
-``wcb_top``, run 18    26,195     37,561    51,527    51,907        34,000
+``wcb_slice``, run 20  36,165     38,525    41,882    42,128        52,000
+``wcb_top``, run 20    26,364     37,862    49,618    49,830        34,000
 Block, run 12          308,365    342,274   488,835   500,693
 Block, run 14          308,109    341,425   420,673   422,161
-Block, run 18          308,059    340,033   385,527   386,475
+Block, run 20          315,684    346,062   384,674   386,854
 =====================  =========  ========  ========  ============  ======
 
 The block row counts eight slices and the top's own cells. The counts after
@@ -739,9 +739,9 @@ the update's sign-off runs judge (same record, section 7), counted in each
 ECO's final summary. Run 13 rebuilt the slice alone, and
 its build folder was not kept, so only its routed count is recorded (record
 of run 13, section 6); run 14 built the same slice again from a clean
-checkout, with the same layout, and the top on it (record of run 14). Run 18
-is the clean-checkout release of release 1.1 (record "Release 1.1
-recovery"), whose top is synthesized against its own slice's timing views.
+checkout, with the same layout, and the top on it (record of run 14). Run 20
+is the clean-checkout build of release 1.2 (record "Release 1.2 (runs 19
+and 20)"), whose top is synthesized against its own slice's timing views.
 The limits files hold 52,000 and 34,000 cells, twice
 the first estimates, and sign-off judges the synthesized netlist against
 them.
@@ -783,20 +783,19 @@ port budgets of section 3.3, which leaves 5,856 hold buffers and 44,539
 cells (record of run 13, sections 2 and 6). The top's repeaters drive the
 spine's long buses, and 18,904 of its 19,243 stand in the spine.
 
-Release 1.1 (run 18) sorts the hold buffers of both levels by class, and
-takes them from 5,856 to 2,833 in the slice and from 13,409 to 5,019 at
-the top, 2,904 and 5,376 after the update (record "Release 1.1 recovery",
-sections 2 to 4). In the slice 1,450 serve the SRAM inputs, whose clock
-leads its registers by no more than 75 ps at SS, and 1,221 the port inputs.
-At the top 2,580 serve the port inputs, 1,833 the scan hops and 585 the
-internal paths. Estimates from the extraction rules also took the top's
-repeaters and port buffers from 24,081 to 19,898 cells.
+Sorted by class with ``make hold-classes``, run 20's layouts hold 2,200
+hold buffers in the slice and 5,081 at the top, and 2,446 and 5,289 after
+the update. In the slice 408 serve the SRAM inputs, whose clock leads its
+registers by no more than 75 ps at SS, 770 the port inputs and 806 the port
+outputs. At the top 1,847 serve the port inputs, 2,079 the
+scan hops and 1,155 the internal paths. Repeaters and port buffers make up
+17,751 of the top's cells in run 20 (``scripts/cell_classes.py``).
 
 The update swaps cells one for one, so it adds only what its repair needs.
 On run 12 that was 1,116 hold buffers and 6 tie cells in the slice, and
 2,929 hold buffers and one repeater at the top. On run 14, whose slice has
 the derived port budgets, the ECO added 23 cells to the slice and 1,304 to
-the top.
+the top, and on run 20 it added 246 and 212.
 
 Some of these cells were added against timing views that are not
 signed-off models, so their counts are estimates. The slice's hold buffers

@@ -41,7 +41,22 @@ Run  Level       Stage reached    WNS     TNS    Hold    Overflow  DRC    Area  
 18   wcb_top     release          +78.4   0      +6.2    275       0      7,234   9ca6003
 18   wcb_slice   release, update  +25.0   0      +7.3    n/a       0      8,618   9ca6003
 18   wcb_top     release, update  +50.9   0      +6.4    n/a       0      7,779   9ca6003
+19   wcb_slice   sign-off, fail   +15.5   0      +6.1    not kept  0      8,198   900dae7
+19   wcb_top     sign-off, fail   +94.3   0      +6.6    not kept  0      6,973   900dae7
+19   wcb_slice   update, fail     +10.1   0      +6.8    n/a       0      8,748   900dae7
+19   wcb_top     update, fail     +51.6   0      +4.3    n/a       0      7,533   900dae7
+20   wcb_slice   release          +24.2   0      +5.9    5         0      8,143   17e49e5
+20   wcb_top     release          +69.1   0      +6.5    1,428     0      7,000   17e49e5
+20   wcb_slice   release, update  +15.7   0      +6.6    n/a       0      8,653   17e49e5
+20   wcb_top     release, update  +30.5   0      +6.5    n/a       0      7,554   17e49e5
 ===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======
+
+Runs 19 and 20 are release 1.2, which rebuilds both levels from the RTL
+with the mended group table (record "Release 1.2 (runs 19 and 20)"). Run 19
+failed the sign-off of both slice levels, on a port left without a buffer
+and, after the update, on clock slew, and of both tops on ``levels``; its
+global-route overflow was not kept. Run 20, after the mends, signs off all four levels;
+the project's own target on the slice's port windows is missed on one path.
 
 Run 18 is release 1.1, ``make signoff`` from a clean checkout (record
 "Release 1.1 (run 18)"). Its ``wcb_top`` and ``wcb_slice`` rows are
