@@ -5,7 +5,7 @@
 # Included by the root Makefile after the placement rules, whose variables,
 # stamps and stage runner it uses.
 
-BACKEND_FILES := $(FLOW_FILES) flow/backend.tcl flow/clock_split.tcl
+BACKEND_FILES := $(FLOW_FILES) flow/backend.tcl flow/clock_split.tcl flow/port_upsize.tcl
 GDS_SCRIPT    := flow/stream_gds.py
 KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS      := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

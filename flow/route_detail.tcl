@@ -52,6 +52,44 @@ if {[info exists route(clock_slew_ps)]} {
 # A hook may repair timing on extracted wires and route again.
 run_hook route_repair
 
+# Outputs that the repair left under the level's setup margin at SS take a
+# stronger port buffer (flow/port_upsize.tcl); the nets are routed again and
+# the repair runs once more, for hold at the faster ports.
+if {[info exists route(output_buffer)]} {
+    source $::env(FLOW_DIR)/clock_split.tcl
+    source $::env(FLOW_DIR)/port_upsize.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/11_route_ports.spef
+    read_spef $results/11_route_ports.spef
+    set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+    foreach {layer adjustment} $route(layer_adjustment) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set upsized [upsize_slow_output_buffers SS $route(output_margin) $route(output_buffer)]
+    if {[dict size $upsized]} {
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        check_placement -verbose
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        destroy_wires [cell_nets [dict values $upsized]]
+    }
+    global_route -end_incremental
+    if {[dict size $upsized]} {
+        detailed_route {*}$route_options
+        run_hook route_repair
+    }
+    puts "Upsized [dict size $upsized] output port buffers"
+}
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------

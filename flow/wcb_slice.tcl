@@ -195,6 +195,11 @@ set route(top_layer)        M6
 # slew then lies over 57 ps at SS, 3 ps under sign-off's 60 ps at TT, get a
 # copy of their leaf buffer beside them (flow/clock_split.tcl).
 set route(clock_slew_ps)    57
+# Port buffers are BUFx2 and dont_touch, so no repair sizes them. An output
+# whose setup at SS stays under 8 ps after the repair takes a BUFx6f, which
+# the updated kit keeps, and keeps the slice's port windows over 5 ps.
+set route(output_buffer)    BUFx6f_ASAP7_75t_L
+set route(output_margin)    8
 
 # ------------------------------------------------------------------------------
 # Finishing
