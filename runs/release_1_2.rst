@@ -124,6 +124,10 @@ four final DEFs of the clone equal, byte for byte, those of the workspace
 build of the same commit, on which the pictures, the hold classes and the
 what-if of section 7 were read.
 
+``make -k check-cases`` ran in the clone after the run, on its build, and
+ended with exit 0: each of its 20 cases failed its check on the bad input
+and for the expected reason ("CASE OK").
+
 4.2 Summary
 -----------
 
@@ -270,3 +274,21 @@ that sizes the table.
 
 No ECO or metal-change script was made for one layout only: the ECO
 scripts under ``eco/`` run on every build, and ``make signoff`` runs them.
+
+8. After run 20
+===============
+
+Commit 6ffc270 mends the port-window miss of section 7 in the flow: an
+output of the slice whose setup at SS stays under 8 ps after the routed
+repair takes a ``BUFx6f_ASAP7_75t_L`` in place of its port buffer
+(``flow/port_upsize.tcl``), which the updated kit keeps; the nets are routed
+again and the repair runs once more. On the workspace build of that commit
+one output took it (``scan_out[1]``), and the router's final slack of the
+slice at SS went from -3.7 to +11.2 ps. ``signoff run ... --only
+slack,electrical,clocks`` passed at ``wcb_slice`` (+24.7 / +5.9 ps) and
+``wcb_slice_eco`` (+19.3 / +6.1 ps), and ``make check-recovery`` passed:
+port windows +13.0 and +10.8 ps, block hold buffers 26,039 (8 x 2,525 +
+5,839). The updated slice's standard cell area on the router's count is
+8,659.4 um2 (goal at most 8,750). No whole sign-off had run on this commit
+when this record was written.
+
