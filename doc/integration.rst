@@ -31,10 +31,10 @@ Southwest   NIC clock tile                ``core_clk``
 ==========  ============================  ==========================================
 
 The figures in these notes come from the layouts that the run table in
-``runs/`` lists. Run 20 is release 1.2: the databases of both levels
+``runs/`` lists. Run 21 is release 1.2: the databases of both levels
 before and after the kit update, built from a clean checkout of commit
-17e49e5 with the update applied by the same ECO (record "Release 1.2 (runs
-19 and 20)"). Its sign-off passes at all four levels, and section 9 lists
+6ffc270 with the update applied by the same ECO (record "Release 1.2 (runs
+19 to 21)"). Its sign-off passes at all four levels, and section 9 lists
 what it leaves open. Runs 14 to 17 are release 1.0 and run 12 an earlier
 build; the figures that still come from them say so. Each table names the
 layout of each figure.
@@ -100,8 +100,8 @@ view written with several corners loaded can carry the slow corner's
 clock-to-output delays in its fast view and hide hold misses at the next
 level. The make targets check every clock-to-output table of the three
 views for the order SS, TT, FF (``scripts/check_view_corners.py``); on the
-views of run 20 the FF delays are 0.61 (slice) and 0.69 (top) of the SS
-delays at the median, before and after the update.
+views of run 21 the FF delays are 0.606 (slice) and 0.695 (top) of the SS
+delays at the median before the update, and 0.612 and 0.698 after it.
 
 2.2 Folders and make targets
 ----------------------------
@@ -159,29 +159,28 @@ registers, because the port budgets of section 6 count from the mean clock
 arrival at the top's registers. An unbalanced tree takes time from the
 neighbour's budget or from the block's. The insertion that the block
 presents is given below, measured flat over both levels on the sign-off
-extraction, for release 1.2 (run 20) and release 1.0 (runs 14 to 16), each
+extraction, for release 1.2 (run 21) and release 1.0 (runs 14 to 16), each
 before / after the update.
 
 ====================================  =============  =============  ======
 Figure                                Release 1.2    Release 1.0    Limit
 ====================================  =============  =============  ======
-Latest register, SS                   517.9 / 550.5  580.5 / 594.6  600 ps
-Spread, SS                            84.4 / 95.7    49.8 / 55.1    100 ps
-Latest register, FF                   391.0 / 416.8  419.5 / 427.5
-Mean register arrival, top alone, SS  506.0 / 534.2  558.7 / 569.9
-Port register skew, SS                6.4 / 5.6      8.8 / 9.7      50 ps
+Latest register, SS                   524.5 / 554.0  580.5 / 594.6  600 ps
+Spread, SS                            82.9 / 90.9    49.8 / 55.1    100 ps
+Latest register, FF                   397.8 / 421.9  419.5 / 427.5
+Mean register arrival, top alone, SS  496.7 / 522.7  558.7 / 569.9
+Port register skew, SS                6.5 / 8.0      8.8 / 9.7      50 ps
 ====================================  =============  =============  ======
 
-In release 1.2 the latest register at SS is a counter of ``u_regs`` at the
-top (``u_regs.g_slice[0].g_counter[0]``) before the update, level with a
-register of ``u_slice0``, and a directory queue register of ``u_slice6``
-(``u_dir.u_queue.g_entry[0]``) after it. The earliest sink is an SRAM clock
-pin in a slice. A placed trunk carries ``core_clk`` from the pin to one tap
-for each column of slices (Specification, section 8.1), and the eight
-slices' arrivals lie within 8 ps of each other before the update. The
-project's own check holds the latest arrival to 560 ps, 40 ps under the
-limit, so that a rebuilt top keeps room; release 1.0's tree had moved by up
-to 40 ps from one build of the top to the next.
+In release 1.2 the latest register at SS is a directory queue register of
+``u_slice0`` (``u_dir.u_queue.g_entry[0]``), before and after the update.
+The earliest sink is an SRAM clock pin in a slice. A placed trunk carries
+``core_clk`` from the pin to one tap for each column of slices
+(Specification, section 8.1), and the eight slices' latest arrivals lie
+within 7 ps of each other before the update. The project's own check
+holds the latest arrival to 560 ps, 40 ps under the limit, so that a rebuilt
+top keeps room; release 1.0's tree had moved by up to 40 ps from one build
+of the top to the next.
 
 ``reg_clk`` has no insertion limit. Its port budgets count from its arrival
 at the register port's flops.
@@ -275,10 +274,10 @@ below.
 ============================  ===========  ======================
 Figure                        Power        Source
 ============================  ===========  ======================
-Block                         392.8 mW     run 20 sign-off
-Block, after the update       396.4 mW     run 20 sign-off
-One slice                     46.6 mW      run 20 sign-off
-One slice, after the update   46.8 mW      run 20 sign-off
+Block                         392.5 mW     run 21 sign-off
+Block, after the update       396.5 mW     run 21 sign-off
+One slice                     46.6 mW      run 21 sign-off
+One slice, after the update   46.9 mW      run 21 sign-off
 ============================  ===========  ======================
 
 5. Scan
@@ -289,7 +288,7 @@ The block has 16 scan chains, each between ``scan_in[i]`` and
 14 hold the ``core_clk`` flops, each a run of top flops and whole slice
 chains, and chain 15 holds the 64 ``reg_clk`` flops of the register port. No
 chain crosses a clock domain. Shift runs at 100 MHz on both clocks with
-``scan_en`` at 1. The chain lengths of run 20 are given below in flops,
+``scan_en`` at 1. The chain lengths of run 21 are given below in flops,
 and the ECO keeps every scan connection.
 
 =====  ======  ==========  =====  ======  ==========
@@ -307,7 +306,7 @@ Chain  Clock   Flops       Chain  Clock   Flops
 
 The chains hold 121,911 flops in all. The longest takes 10,614 shift cycles,
 or 106.1 us at 100 MHz, for each load. Every chain shifted its pattern after
-exactly its length in the project's scan shift simulation of run 20's
+exactly its length in the project's scan shift simulation of run 21's
 routed netlists, before and after the update.
 
 In the functional mode each ``scan_out[i]`` shows the last flop of its
@@ -353,8 +352,8 @@ Every input is assumed to be driven no weaker than ``BUFx4_ASAP7_75t_L``, and
 every output to drive at most 10 fF. The resets are asynchronous, so only
 their wire to the first synchronizer stage is bounded, to 1000 ps, and hold
 does not apply to them. The block meets every budget at SS and FF in both
-modes in its sign-off of run 20 (setup +69.1 ps and hold +6.5 ps at worst)
-and after the update (+30.5 ps and +6.5 ps).
+modes in its sign-off of run 21 (setup +67.3 ps and hold +6.7 ps at worst)
+and after the update (+29.3 ps and +7.1 ps).
 
 7. Integration rules
 ====================
@@ -496,30 +495,30 @@ Test control             Holds ``scan_en`` at 0 in functional mode and shifts at
 9. Misses and thin margins
 ==========================
 
-Run 20 (record "Release 1.2 (runs 19 and 20)") gives ``SIGNOFF PASS`` at
+Run 21 (record "Release 1.2 (runs 19 to 21)") gives ``SIGNOFF PASS`` at
 all four levels, before and after the update, and every own check of
-``make signoff`` passes except the slice port window of ``make
-check-recovery``. The items that integration should know are listed below
-with run 20's figures, before / after the update.
+``make signoff`` passes, ``make check-recovery`` included. The items that
+integration should know are listed below with run 21's figures, before /
+after the update.
 
 ==================================  ===========================  ==================================  ========
 Item                                Source                       Figure                              Limit
 ==================================  ===========================  ==================================  ========
-``core_clk`` insertion, latest, SS  run 20, sign-off extraction  517.9 / 550.5 ps                    600 ps
-``core_clk`` skew, SS               run 20, sign-off extraction  84.4 / 95.7 ps                      100 ps
-Narrowest slice port setup window   run 20, sign-off extraction  -1.9 / +4.9 ps                      0
-Snoop to host response              run 20 sign-off bench        9 cycles                            9 cycles
-Longest top scan chain              run 20                       10,614 flops, 106.1 us
-Static IR drop, top                 run 20 sign-off              1.66 / 1.67% VDD, 1.55 / 1.65% VSS  2%
-Static IR drop, slice               run 20 sign-off              0.51 / 0.63% VDD, 0.59 / 0.59% VSS  1%
-Setup and hold, top                 run 20 sign-off              +69.1, +6.5 / +30.5, +6.5 ps        0
-Setup and hold, slice               run 20 sign-off              +24.2, +5.9 / +15.7, +6.6 ps        0
-Flat setup and hold, both levels    run 20, sign-off extraction  +28.0, +4.0 / +13.4, +4.8 ps        0
+``core_clk`` insertion, latest, SS  run 21, sign-off extraction  524.5 / 554.0 ps                    600 ps
+``core_clk`` skew, SS               run 21, sign-off extraction  82.9 / 90.9 ps                      100 ps
+Narrowest slice port setup window   run 21, sign-off extraction  +13.0 / +10.8 ps                    0
+Snoop to host response              run 21 sign-off bench        9 cycles                            9 cycles
+Longest top scan chain              run 21                       10,614 flops, 106.1 us
+Static IR drop, top                 run 21 sign-off              1.66 / 1.68% VDD, 1.66 / 1.74% VSS  2%
+Static IR drop, slice               run 21 sign-off              0.51 / 0.63% VDD, 0.59 / 0.59% VSS  1%
+Setup and hold, top                 run 21 sign-off              +67.3, +6.7 / +29.3, +7.1 ps        0
+Setup and hold, slice               run 21 sign-off              +24.7, +5.9 / +19.3, +6.1 ps        0
+Flat setup and hold, both levels    run 21, sign-off extraction  +28.0, +0.9 / +14.8, +3.9 ps        0
 SRAM timing views                   every run                    typical only                        SS and FF
 ==================================  ===========================  ==================================  ========
 
-The ``core_clk`` insertion keeps 49.5 ps under its limit after the update,
-where release 1.0 kept 5.4 ps, and the spread keeps 4.3 ps under its limit.
+The ``core_clk`` insertion keeps 46.0 ps under its limit after the update,
+where release 1.0 kept 5.4 ps, and the spread keeps 9.1 ps under its limit.
 A placed trunk of ``BUFx12f`` carries the clock from the pin to one tap for
 each column of slices, on M6 and M7 at 0.12 um spacing (Specification,
 section 8.1), and the project's own check holds the latest arrival to
@@ -529,28 +528,30 @@ section 8.1), and the project's own check holds the latest arrival to
 that. A rebuilt top must still be measured again before its views are
 integrated.
 
-The slice output ``scan_out[1]``, driven from ``u_put.put_len_q[1]``
-through its port buffer, has the narrowest setup window of either level.
-The project's window check (``make check-recovery``) reads it at -1.9 ps
-before the update and +4.9 ps after it, at SS on the sign-off extraction,
-so it fails the project's own target of a window wider than +5.0 ps. The
-narrowest input window is that of ``scan_in[0]``, +24.9 and +16.0 ps. The
-slice's sign-off times the same output path at +24.2 and +32.4 ps, and the
-flat timing of both levels, which times the whole hop, meets setup by
-+28.0 and +13.4 ps. The window lies inside the block and needs nothing of
-the chip, but a rebuilt top must keep the slice's port budgets
-(Specification, section 3.3).
+The slice output ``scan_out[1]``, driven from ``u_put.put_len_q[1]``, has
+the narrowest setup window of either level. The slice's flow gives a
+``BUFx6f_ASAP7_75t_L`` port buffer to every output whose setup at SS stays
+under 8 ps after the routed repair, and in run 21 this output is the only
+one to take it. The project's window check (``make check-recovery``) reads
+its window at +13.0 ps before the update and +10.8 ps after it, at SS on the
+sign-off extraction, so it meets the project's own target of a window wider
+than +5.0 ps. The narrowest input window is that of ``scan_in[0]``, +24.6
+and +20.1 ps. The slice's sign-off times the same output path at +39.0 and
++37.3 ps, and the flat timing of both levels, which times the whole hop,
+meets setup by +28.0 and +14.8 ps. The window lies inside the block and
+needs nothing of the chip, but a rebuilt top must keep the slice's port
+budgets (Specification, section 3.3).
 
 A ``SNOOP`` that is forwarded to the host, or that finds its line neither
 owned nor in the block, is answered within the Specification's bound of 9
 cycles, with no cycle to spare when it misses its response slot.
 
-The top's inputs carry 1,847 hold buffers, of which about 300 pad their
-ends beyond the margin that the hold repair aims at. With every corner and
-mode still at 3 ps or more of hold, 297 of the buffers on their worst paths
-could go on the placement estimate that the repair worked on, and 325 on
-the routed extraction (``make hold-classes`` and ``make hold-ports-top`` on
-run 20's layouts). They cost area and power, not timing, and a later
+The top's inputs carry 1,291 hold buffers, some of which pad their ends
+beyond the margin that the hold repair aims at. With every corner and mode
+still at 3 ps or more of hold, 120 of the buffers on their worst paths could
+go on the placement estimate that the repair worked on, and 198 on the
+routed extraction (``make hold-classes`` and ``make hold-ports-top``, read on
+run 21's layouts). They cost area and power, not timing, and a later
 release may take them out.
 
 The SRAMs have typical-only timing models, so every timing figure that passes

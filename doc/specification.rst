@@ -616,8 +616,8 @@ Total                                                  570 ps
 Insertion limit                                        600 ps
 =====================================================  ==========
 
-In run 20 the latest flat arrival is 517.9 ps at SS before the update and
-550.5 ps after it, on the sign-off extraction. The slice's own tree takes up
+In run 21 the latest flat arrival is 524.5 ps at SS before the update and
+554.0 ps after it, on the sign-off extraction. The slice's own tree takes up
 to 254.5 ps of it at SS on the router's extraction, 34.5 ps over its share,
 and the top's part is shorter than its share by more than that.
 
@@ -724,11 +724,11 @@ Level and run          Synthesis  Placed    Routed    After update  Limits
 ``wcb_slice``, run 14  35,233     37,920    44,539    44,562        52,000
 ``wcb_top``, run 12    26,453     38,074    62,555    65,485        34,000
 ``wcb_top``, run 14    26,245     38,065    64,361    65,665        34,000
-``wcb_slice``, run 20  36,165     38,525    41,882    42,128        52,000
-``wcb_top``, run 20    26,364     37,862    49,618    49,830        34,000
+``wcb_slice``, run 21  36,165     38,525    41,891    42,207        52,000
+``wcb_top``, run 21    26,232     37,587    49,693    50,149        34,000
 Block, run 12          308,365    342,274   488,835   500,693
 Block, run 14          308,109    341,425   420,673   422,161
-Block, run 20          315,684    346,062   384,674   386,854
+Block, run 21          315,552    345,787   384,821   387,805
 =====================  =========  ========  ========  ============  ======
 
 The block row counts eight slices and the top's own cells. The counts after
@@ -739,9 +739,9 @@ the update's sign-off runs judge (same record, section 7), counted in each
 ECO's final summary. Run 13 rebuilt the slice alone, and
 its build folder was not kept, so only its routed count is recorded (record
 of run 13, section 6); run 14 built the same slice again from a clean
-checkout, with the same layout, and the top on it (record of run 14). Run 20
+checkout, with the same layout, and the top on it (record of run 14). Run 21
 is the clean-checkout build of release 1.2 (record "Release 1.2 (runs 19
-and 20)"), whose top is synthesized against its own slice's timing views.
+to 21)"), whose top is synthesized against its own slice's timing views.
 The limits files hold 52,000 and 34,000 cells, twice
 the first estimates, and sign-off judges the synthesized netlist against
 them.
@@ -783,19 +783,19 @@ port budgets of section 3.3, which leaves 5,856 hold buffers and 44,539
 cells (record of run 13, sections 2 and 6). The top's repeaters drive the
 spine's long buses, and 18,904 of its 19,243 stand in the spine.
 
-Sorted by class with ``make hold-classes``, run 20's layouts hold 2,200
-hold buffers in the slice and 5,081 at the top, and 2,446 and 5,289 after
-the update. In the slice 408 serve the SRAM inputs, whose clock leads its
-registers by no more than 75 ps at SS, 770 the port inputs and 806 the port
-outputs. At the top 1,847 serve the port inputs, 2,079 the
-scan hops and 1,155 the internal paths. Repeaters and port buffers make up
-17,751 of the top's cells in run 20 (``scripts/cell_classes.py``).
+Sorted by class with ``make hold-classes``, run 21's layouts hold 2,209
+hold buffers in the slice and 5,400 at the top, and 2,525 and 5,839 after
+the update. In the slice 414 serve the SRAM inputs, whose clock leads its
+registers by no more than 75 ps at SS, 770 the port inputs and 808 the port
+outputs. At the top 1,291 serve the port inputs, 1,673 the
+scan hops and 2,436 the internal paths. Repeaters and port buffers make up
+17,695 of the top's cells in run 21 (``scripts/cell_classes.py``).
 
 The update swaps cells one for one, so it adds only what its repair needs.
 On run 12 that was 1,116 hold buffers and 6 tie cells in the slice, and
 2,929 hold buffers and one repeater at the top. On run 14, whose slice has
 the derived port budgets, the ECO added 23 cells to the slice and 1,304 to
-the top, and on run 20 it added 246 and 212.
+the top, and on run 21 it added 316 and 456.
 
 Some of these cells were added against timing views that are not
 signed-off models, so their counts are estimates. The slice's hold buffers

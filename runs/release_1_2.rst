@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================
-Release 1.2 (runs 19 and 20)
+Release 1.2 (runs 19 to 21)
 =====================================
 
 1. Changes since release 1.1
@@ -243,8 +243,9 @@ that sizes the table.
 7. Open items
 =============
 
-* The project's own target on the slice's port setup windows (wider than
-  +5.0 ps at SS, from release 1.1) is missed on one path: ``make
+* In run 20 the project's own target on the slice's port setup windows
+  (wider than +5.0 ps at SS, from release 1.1) was missed on one path, and
+  run 21 meets it (section 8): ``make
   check-recovery`` reads -1.9 ps before the update and +4.9 ps after it
   from ``u_put.put_len_q[1]`` to ``scan_out[1]``, against the port budget
   of the constraints counted from the mean ``core_clk`` arrival. The
@@ -256,12 +257,14 @@ that sizes the table.
   register's. A what-if on the workspace build (the same layout, SS
   extraction, no routing change) gave +9.3 ps with a ``BUFx4f_ASAP7_75t_L``
   there and +6.0 ps with a ``BUFx3_ASAP7_75t_L``; no layout was built with
-  it. The item stands in ``signoff/pending``.
-* After the update the flat ``core_clk`` spread at SS is 95.7 ps, 4.3 ps
-  under the 100 ps limit.
-* The top's port inputs carry 1,847 hold buffers before the update (``make
-  hold-classes`` on run 20's layout); ``make hold-ports-top`` reads about
-  300 of them as beyond the hold repair's 3 ps margin.
+  it. Commit 1742d8c listed the item in ``signoff/pending``.
+* After the update the flat ``core_clk`` spread at SS is 95.7 ps in run 20
+  and 90.9 ps in run 21 (limit 100 ps), and flat hold at FF before the
+  update is +0.9 ps in run 21.
+* The top's port inputs carry 1,847 hold buffers before the update in run
+  20 and 1,291 in run 21; ``make hold-ports-top`` on run 21's layout reads
+  120 (placement estimate) to 198 (routed) of them as beyond the hold
+  repair's 3 ps margin.
 * The slice's own tree takes up to 254.5 ps at SS on the router's
   extraction, 34.5 ps over its 220 ps share of the insertion budget
   (Specification, section 8.1); the flat total stays under 560 ps.
@@ -275,20 +278,55 @@ that sizes the table.
 No ECO or metal-change script was made for one layout only: the ECO
 scripts under ``eco/`` run on every build, and ``make signoff`` runs them.
 
-8. After run 20
-===============
+8. Run 21
+=========
 
 Commit 6ffc270 mends the port-window miss of section 7 in the flow: an
 output of the slice whose setup at SS stays under 8 ps after the routed
 repair takes a ``BUFx6f_ASAP7_75t_L`` in place of its port buffer
 (``flow/port_upsize.tcl``), which the updated kit keeps; the nets are routed
-again and the repair runs once more. On the workspace build of that commit
-one output took it (``scan_out[1]``), and the router's final slack of the
-slice at SS went from -3.7 to +11.2 ps. ``signoff run ... --only
-slack,electrical,clocks`` passed at ``wcb_slice`` (+24.7 / +5.9 ps) and
-``wcb_slice_eco`` (+19.3 / +6.1 ps), and ``make check-recovery`` passed:
-port windows +13.0 and +10.8 ps, block hold buffers 26,039 (8 x 2,525 +
-5,839). The updated slice's standard cell area on the router's count is
-8,659.4 um2 (goal at most 8,750). No whole sign-off had run on this commit
-when this record was written.
+again and the repair runs once more. One output took it (``scan_out[1]``,
+0.2 ps at SS before), and the router's final slack of the slice at SS went
+from -3.7 to +11.2 ps.
 
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14`` ran once from a clean
+clone of 6ffc270, in the same way as run 20, from 17:59 to 19:53 UTC, and
+ended with exit 0 ("All parts passed"): ``SIGNOFF PASS`` at all four levels
+(28, 29, 29 and 30 checks passed, with the same checks not applicable as in
+run 20) and every own check passed. Its recorded ``runs/signoff.csv`` is
+committed after the run. The four final DEFs equal those of the workspace
+build of 6ffc270, on which the pictures and the hold classes were read.
+
+==========================  ============  ============  =============  ============
+Figure                      wcb_slice     wcb_top       wcb_slice_eco  wcb_top_eco
+==========================  ============  ============  =============  ============
+Verdict, checks passed      PASS, 28      PASS, 29      PASS, 29       PASS, 30
+Setup / hold slack          +24.7 / +5.9  +67.3 / +6.7  +19.3 / +6.1   +29.3 / +7.1
+Standard cell area, um2     8,143.5       6,887.1       8,659.8        7,482.2
+Placed cells                41,900        49,733        42,216         50,189
+Cells after synthesis       36,165        26,232        36,165         26,232
+Power, mW                   46.560        392.542       46.853         396.459
+Standard cell power, mW     7.373         20.061        7.657          21.633
+Static IR drop              0.59%         1.66%         0.63%          1.74%
+Mutants, all / control      28/30, 18/20  29/30, 20/20  28/30, 18/20   29/30, 20/20
+Clock slew, worst, TT, ps   43.5          35.8          47.5           42.1
+Cells added / removed       n/a           n/a           316 / 0        456 / 0
+==========================  ============  ============  =============  ============
+
+The own checks of run 21, before / after the update:
+
+======================================  =======================  ======================
+Own check                               Before the update        After the update
+======================================  =======================  ======================
+Flat setup / hold, sign-off extraction  +28.0 / +0.9 ps          +14.8 / +3.9 ps
+``core_clk`` latest / spread, SS        524.5 / 82.9 ps          554.0 / 90.9 ps
+``core_clk`` latest / spread, FF        397.8 / 65.8 ps          421.9 / 72.0 ps
+SLVT share, block                       3.59%                    3.60%
+Block hold buffers                      n/a                      26,039 (limit 30,870)
+Narrowest slice port window, SS         +24.6 in / +13.0 out ps  +20.1 in / +10.8 out ps
+======================================  =======================  ======================
+
+The block after the update holds 76,761 um2 of standard cells (8 x 8,659.8
++ 7,482.2; target at most 78,324) and 82.9 mW of standard cell power
+(8 x 7.657 + 21.633; target below 87.2 mW). ``make -k check-cases`` was
+not run again on run 21's build.

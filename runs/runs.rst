@@ -49,14 +49,20 @@ Run  Level       Stage reached    WNS     TNS    Hold    Overflow  DRC    Area  
 20   wcb_top     release          +69.1   0      +6.5    1,428     0      7,000   17e49e5
 20   wcb_slice   release, update  +15.7   0      +6.6    n/a       0      8,653   17e49e5
 20   wcb_top     release, update  +30.5   0      +6.5    n/a       0      7,554   17e49e5
+21   wcb_slice   release          +24.7   0      +5.9    5         0      8,144   6ffc270
+21   wcb_top     release          +67.3   0      +6.7    1,358     0      6,887   6ffc270
+21   wcb_slice   release, update  +19.3   0      +6.1    n/a       0      8,660   6ffc270
+21   wcb_top     release, update  +29.3   0      +7.1    n/a       0      7,482   6ffc270
 ===  ==========  ===============  ======  =====  ======  ========  =====  ======  =======
 
-Runs 19 and 20 are release 1.2, which rebuilds both levels from the RTL
-with the mended group table (record "Release 1.2 (runs 19 and 20)"). Run 19
+Runs 19 to 21 are release 1.2, which rebuilds both levels from the RTL
+with the mended group table (record "Release 1.2 (runs 19 to 21)"). Run 19
 failed the sign-off of both slice levels, on a port left without a buffer
 and, after the update, on clock slew, and of both tops on ``levels``; its
 global-route overflow was not kept. Run 20, after the mends, signs off all four levels;
 the project's own target on the slice's port windows is missed on one path.
+Run 21, with a stronger port buffer on that output, signs off all four
+levels and passes every own check; it is the signed-off release 1.2.
 
 Run 18 is release 1.1, ``make signoff`` from a clean checkout (record
 "Release 1.1 (run 18)"). Its ``wcb_top`` and ``wcb_slice`` rows are
