@@ -246,7 +246,11 @@ high, a line that arrives for a block with an open group joins it, and
 otherwise opens a new group. A line joins at most one group. The age of a
 group is the number of cycles since a line last joined it. An open group
 drains when all four lines are present, when its age reaches ``AGE_LIMIT``,
-or when a ``GRANT`` or ``CMP`` waits on one of its lines. When a new group is
+when a ``GRANT`` or ``CMP`` waits on one of its lines, or when an ``EVICT``
+joins a line that already holds the data of an earlier ``EVICT`` of it. That
+later ``EVICT``'s tag waits in one of the slice's two extra tag entries of the
+race table, so that each ``EVICT`` gets its own ``CMP``, and while both are in
+use such a line waits at the combining stage. When a new group is
 needed and none is free, the oldest open group (the one that no line has
 joined for the longest time) drains, exactly one for each new group needed.
 

@@ -1914,6 +1914,103 @@ module wcb_tb;
         credit_percent = 100;
     endtask
 
+    // Cycle of the first beat of the first put that carries a line and
+    // starts in or after a given cycle, or -1 when there is none.
+    function automatic longint put_cycle_of(bit [39:0] addr, longint from_cycle);
+        foreach (put_log[i]) begin
+            if (put_log_cycles[i] >= from_cycle && put_log[i][39:0] <= addr
+                && put_log[i][39:0] + 40'(put_log[i][41:40]) >= addr) begin
+                return put_log_cycles[i];
+            end
+        end
+        return -1;
+    endfunction
+
+    // A group drains at once when a GRANT or a recall's CMP waits on one of
+    // its lines (Specification, section 4.2, rule 2; Interface Definition,
+    // section 4.2), and when a second EVICT of a line joins the group that
+    // already holds the line's EVICT (Interface Definition, section 4.3). In
+    // every slice one line of each of three blocks is evicted into a group of
+    // its own with AGE_LIMIT at 255. Then a SNOOP of the first line (a held
+    // recall CMP), a REQ_OWN of the second (a held GRANT) and a second EVICT
+    // of the third must each bring that line's put within DRAIN_LIMIT cycles
+    // of their handshake. A group left to its age would drain 255 cycles
+    // after its line joined it.
+    task automatic race_forced_drain();
+        localparam int DRAIN_LIMIT = 64;
+        string      cause[3];
+        bit [39:0]  lines[3][SLICES];
+        bit [39:0]  owned[$];
+        wcb_message evicts[3][SLICES];
+        wcb_message triggers[3][SLICES];
+        longint     put_cycle;
+        longint     latest;
+        longint     slowest[3];
+        int         late[3];
+        cause = '{"a SNOOP of the line, whose CMP is held", "a REQ_OWN of the line, whose GRANT is held",
+                  "a second EVICT of the line"};
+        completion_latency = 30;
+        set_control(32'h0000_FF01);
+        for (int kind = 0; kind < 3; kind++) begin
+            slowest[kind] = 0;
+            late[kind]    = 0;
+            for (int slice = 0; slice < SLICES; slice++) begin
+                lines[kind][slice] = block_line(slice, 2400 + kind, 1);
+                owned.push_back(lines[kind][slice]);
+            end
+        end
+        own_lines(owned);
+        put_log.delete();
+        put_log_cycles.delete();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            for (int kind = 0; kind < 3; kind++) begin
+                evicts[kind][slice] = send_evict(lines[kind][slice]);
+            end
+        end
+        wait_traffic_idle();
+        wait_cycles(16);
+        if (put_log.size() != 0) begin
+            fail($sformatf("a group drained within 16 cycles of its only line with AGE_LIMIT at 255 (line %h)",
+                           put_log[0][39:0]));
+        end
+        for (int slice = 0; slice < SLICES; slice++) begin
+            triggers[0][slice] = send_snoop(lines[0][slice]);
+            triggers[1][slice] = send_own(lines[1][slice]);
+            triggers[2][slice] = send_evict(lines[2][slice]);
+        end
+        wait_traffic_idle();
+        latest = 0;
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+                if (triggers[kind][slice].cycle > latest) begin
+                    latest = triggers[kind][slice].cycle;
+                end
+            end
+        end
+        while (cycle <= latest + DRAIN_LIMIT) begin
+            @(posedge core_clk);
+        end
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+                put_cycle = put_cycle_of(lines[kind][slice], evicts[kind][slice].cycle);
+                if (put_cycle < 0 || put_cycle - triggers[kind][slice].cycle > DRAIN_LIMIT) begin
+                    fail($sformatf("slice %0d: line %h not put within %0d cycles of %s (AGE_LIMIT 255)",
+                                   slice, lines[kind][slice], DRAIN_LIMIT, cause[kind]));
+                    late[kind]++;
+                end else if (put_cycle - triggers[kind][slice].cycle > slowest[kind]) begin
+                    slowest[kind] = put_cycle - triggers[kind][slice].cycle;
+                end
+            end
+            if (late[kind] == 0) begin
+                $display("NOTE forced drain after %s: put at most %0d cycles after its handshake",
+                         cause[kind], slowest[kind]);
+            end
+        end
+        wait_quiet(5000, "forced drains");
+        set_control(CONTROL_RESET);
+        completion_latency = 120;
+    endtask
+
     // +skip=NAME leaves one case out while another is being diagnosed.
     function automatic bit race_selected(string name);
         string skipped;
@@ -1952,6 +2049,7 @@ module wcb_tb;
         if (race_selected("group_again")) race_group_again();
         if (race_selected("snoop_evict")) race_snoop_evict();
         if (race_selected("split_reuse")) race_split_reuse();
+        if (race_selected("forced_drain")) race_forced_drain();
         evict_all_owned();
         check_counters();
     endtask
